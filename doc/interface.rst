@@ -1,0 +1,417 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst : ports, registers, formats and ordering of Twiner-UFT
+   ----------------------------------------------------------------------------
+
+=========================
+Twiner-UFT interface
+=========================
+
+Twiner-UFT looks up one key per ``clk`` cycle and returns its result exactly
+14 cycles later. Learns arrive on a valid/ready port, and software reaches the
+table, the result table, the repartition map and the counters through an
+AHB-Lite slave on ``hclk``. This document gives what is seen at the ports and
+registers, fully enough to verify the block from.
+
+1 Ports
+=======
+
+1.1 Top level
+-------------
+
+The ports of ``uft_top`` are listed in the following table. Every data port is
+registered inside the block at the pins.
+
+==================  ====  =====  ====================================================
+Port                Dir   Clock  Function
+==================  ====  =====  ====================================================
+``clk``             in           core clock, 1.1 GHz
+``rst_n``           in    async  core reset, active low
+``hclk``            in           fabric clock, 400 MHz, asynchronous to ``clk``
+``ahb_hresetn``     in    hclk   fabric reset, active low, released on an ``hclk`` edge
+``key_valid``       in    clk    lookup request
+``key_type[1:0]``   in    clk    key type (section 2.1)
+``key_data[143:0]`` in    clk    key (section 2.1)
+``key_tag[7:0]``    in    clk    tag, returned with the result
+``res_valid``       out   clk    result of the lookup taken 14 cycles earlier
+``res_hit``         out   clk    the key was found
+``res_error``       out   clk    a word of the bucket had an uncorrectable error
+``res_tag[7:0]``    out   clk    ``key_tag`` of the lookup
+``res_data[63:0]``  out   clk    result (section 2.3)
+``lrn_valid``       in    clk    learn request
+``lrn_data[95:0]``  in    clk    learn (section 2.4)
+``lrn_ready``       out   clk    a learn is taken at an edge where both are high
+``ahb_hsel``        in    hclk   AHB-Lite slave select
+``ahb_haddr[15:0]`` in    hclk   byte address
+``ahb_htrans[1:0]`` in    hclk   transfer type
+``ahb_hwrite``      in    hclk   write
+``ahb_hsize[2:0]``  in    hclk   transfer size, only 32-bit is accepted
+``ahb_hburst[2:0]`` in    hclk   burst type, not used
+``ahb_hprot[3:0]``  in    hclk   protection, not used
+``ahb_hwdata[31:0]`` in   hclk   write data
+``ahb_hready``      in    hclk   previous transfer complete
+``ahb_hreadyout``   out   hclk   transfer complete
+``ahb_hresp``       out   hclk   0 OKAY, 1 ERROR
+``ahb_hrdata[31:0]`` out  hclk   read data
+``irq``             out   hclk   interrupt, active high level
+``scan_en``         in           scan shift enable
+``test_mode``       in           scan test mode, 0 in functional use
+``scan_in[19:0]``   in           scan chain inputs
+``scan_out[19:0]``  out          scan chain outputs
+==================  ====  =====  ====================================================
+
+Scan chain ``4g+c`` (``g`` = 0 to 3, ``c`` = 0 to 3) runs through chain ``c`` of
+group ``g``. Chains 16 to 18 are the top's ``clk`` registers and chain 19 its
+``hclk`` registers. In functional use ``scan_en`` and ``test_mode`` are 0.
+
+1.2 Bank group ``uft_group``
+----------------------------
+
+``uft_group`` is hardened once and placed four times. All its pins stand on its
+south edge. ``rst_n`` is the top's synchronized core reset and acts
+synchronously. ``P`` is ``BANKS_PER_GROUP/2``, the number of bank pairs.
+
+==============================  ====  ===========================================================
+Port                            Dir   Function
+==============================  ====  ===========================================================
+``clk``, ``rst_n``              in    core clock, synchronous reset (active low)
+``scan_en``, ``test_mode``      in    scan controls
+``scan_in[3:0]``                in    scan chain inputs
+``scan_out[3:0]``               out   scan chain outputs
+``req_valid``                   in    lookup for this group
+``req_type[1:0]``               in    key type
+``req_source``                  in    MAC source lookup (queues a refresh, section 4.4)
+``req_key[143:0]``              in    masked key
+``req_rows[8P-1:0]``            in    candidate row of pair ``p`` in bits ``8p+7:8p``
+``rsp_valid``                   out   response, 5 cycles after ``req_valid``
+``rsp_hit``                     out   hit
+``rsp_error``                   out   uncorrectable error in a word of the bucket
+``rsp_static``                  out   static bit of the hit entry
+``rsp_age``                     out   hit (age) bit of the hit entry
+``rsp_bank[3:0]``               out   bank of the hit (first bank of the pair for a double entry)
+``rsp_row[7:0]``                out   row of the hit
+``rsp_payload[15:0]``           out   destination (MAC) or result index in bits 9:0
+``mnt_learn_valid``             in    learn for this group
+``mnt_learn_ready``             out   the learn buffer is free
+``mnt_learn_key[59:0]``         in    MAC key
+``mnt_learn_dest[15:0]``        in    destination
+``mnt_learn_rows[8P-1:0]``      in    candidate rows of the MAC key
+``mnt_cmd_valid``               in    table command for this group
+``mnt_cmd_ready``               out   the command buffer is free
+``mnt_cmd_op[2:0]``             in    ``MNT_READ`` 0, ``MNT_READ_RAW`` 1, ``MNT_WRITE`` 2, ``MNT_WRITE_RAW`` 3, ``MNT_SWEEP`` 4
+``mnt_cmd_bank[3:0]``           in    bank
+``mnt_cmd_row[7:0]``            in    row
+``mnt_cmd_double``              in    both banks of the pair
+``mnt_cmd_data[255:0]``         in    word of ``bank`` in 127:0, word of ``bank+1`` in 255:128
+``mnt_done``                    out   one-cycle pulse, the command has completed
+``mnt_rdata[255:0]``            out   read data, valid with ``mnt_done``, held until the next command
+``mnt_status[1:0]``             out   bit 0 a corrected error was read, bit 1 an uncorrectable one
+``mnt_events[9:0]``             out   one-cycle event pulses (section 5.3)
+``mnt_init_done``               out   the init sweep has ended
+``cfg_age_interval[15:0]``      in    cycles between aging row steps, 0 stops aging
+==============================  ====  ===========================================================
+
+A lookup is presented to exactly one group. The key bus and rows are shared by
+the four groups, and ``req_valid`` is decoded for each.
+
+2 Formats
+=========
+
+2.1 Keys
+--------
+
+The key types and the bits of ``key_data`` that each uses are listed in the
+following table. Bits above the width are ignored and taken as zero, so a key
+compares equal whatever they hold.
+
+====  ==========  ======  ===============================================  ======
+Code  Type        Width   Bits of ``key_data``                              Words
+====  ==========  ======  ===============================================  ======
+0     MAC         60      FID in 59:48, MAC address in 47:0                 1
+1     IPv4 host   44      VRF in 43:32, IPv4 address in 31:0                1
+2     IPv6 host   140     VRF in 139:128, IPv6 address in 127:0             2
+3     Exact match 144     143:0                                             2
+====  ==========  ======  ===============================================  ======
+
+For a MAC lookup bit 60 of ``key_data`` marks a source lookup. It is not part
+of the key.
+
+2.2 Table words
+---------------
+
+A bank word has 128 bits: 120 data bits in 119:0 and 8 check bits in 127:120.
+The data bits of an entry are listed in the following table. Bits that a format
+does not name are written as 0.
+
+==========  ============================  =====================================================
+Bits        Field                         Use
+==========  ============================  =====================================================
+0           valid                         entry present
+2:1         type                          key type code
+3           static                        never aged, never changed by a learn
+4           hit                           age bit, set by a learn or refresh, cleared by the sweep
+5           half                          0 for a single word or the first word of a double entry
+65:6        MAC key                       MAC entry
+81:66       destination                   MAC entry
+49:6        IPv4 key                      IPv4 entry
+59:50       result index                  IPv4 entry
+119:6       key bits 113:0                first word of a double entry (bank ``2p``)
+35:6        key bits 143:114              second word of a double entry (bank ``2p+1``, half 1)
+45:36       result index                  second word of a double entry
+==========  ============================  =====================================================
+
+Both words of a double entry carry the same valid, type, static and hit bits.
+
+The check bits are a (128,120) Hsiao code. Data bit ``j`` has the check column
+``h(j)``, which is the ``j``-th of the 8-bit values of weight 3, then weight 5,
+then weight 7, each in rising numeric order (56, 56 and 8 values). Check bit
+``i`` is the XOR of the data bits whose column has bit ``i`` set. Check bits 0
+and 1 are stored inverted, so the stored check byte is the computed one XOR
+``0x03``, and neither an all-zero nor an all-one word is a codeword. The
+encoded invalid word, which the init sweep writes, is all zero with check byte
+``0x03``.
+
+On a read the syndrome is the stored check byte XOR ``0x03`` XOR the check
+byte computed from the stored data bits. The outcome is listed in the following
+table.
+
+===========================================  ==============================================
+Syndrome                                      Outcome
+===========================================  ==============================================
+zero                                          no error
+equal to ``h(j)``                             data bit ``j`` is corrected
+weight 1                                      a check bit is in error, the data is good
+any other value                               uncorrectable
+===========================================  ==============================================
+
+A word with an uncorrectable error is never a hit and is never free for a
+learn.
+
+2.3 Results
+-----------
+
+``res_data`` for each outcome is listed in the following table.
+
+==========================  ===================================================================
+Outcome                     ``res_data``
+==========================  ===================================================================
+miss                        0
+MAC hit                     destination in 15:0, static in 16, hit bit as stored in 17,
+                            group in 19:18, bank in 23:20, row in 31:24, 0 in 63:32
+IPv4, IPv6 or exact hit     the result-table word at the entry's result index
+==========================  ===================================================================
+
+``res_error`` is 1 when any word of the looked-up bucket (the candidate row of
+every bank of the group) has an uncorrectable error. A hit elsewhere in the
+bucket is still returned. The result table has no check bits.
+
+2.4 Learns
+----------
+
+``lrn_data`` holds a MAC key in 59:0 and its destination in 75:60. Bits 95:76
+are ignored. Learns are MAC entries only.
+
+3 Lookup
+========
+
+3.1 Hash and group
+------------------
+
+The hash input is the 146-bit value ``{type, masked key}`` with the type in
+bits 145:144 and the key masked to its width in 143:0. Two CRCs are computed
+over it, most significant bit first, with no reflection and no final XOR:
+
+* CRC-32, polynomial ``0x04C11DB7``, start value ``0xFFFFFFFF``;
+* CRC-16, polynomial ``0x1021``, start value ``0xFFFF``.
+
+Each bit shifts the register left by one, and the polynomial is XORed in when
+the bit that left the register differs from the input bit. The candidate row
+of pair ``p`` is CRC-32 bits ``8p+7:8p`` for ``p`` up to 3, and CRC-16 bits
+15:8 for a fifth pair. The group is the repartition-map entry at index
+``{type, CRC-16 bits 3:0}``. After reset entry ``i`` of the map holds ``i``
+modulo 4.
+
+3.2 Latency and throughput
+--------------------------
+
+A lookup is taken at every ``clk`` edge at which ``key_valid`` is 1, with no
+backpressure. The result of the lookup taken at edge ``t`` is presented with
+``res_valid`` at edge ``t+14``, with ``res_tag`` equal to its ``key_tag``. Results
+leave in the order of the lookups. ``res_valid`` is 0 at every other edge.
+
+3.3 Hit selection
+-----------------
+
+A single-word lookup (MAC, IPv4) hits bank ``b`` when the word at its row is
+valid, has half 0, the lookup's type and the lookup's key. A double lookup
+(IPv6, exact) hits pair ``p`` when both words at the pair's row are valid, of
+the lookup's type, with half 0 and 1, and together hold the key. When more
+than one bank or pair hits, the lowest-numbered one is returned.
+
+4 Maintenance
+=============
+
+4.1 Engine
+----------
+
+Each group has one maintenance engine with at most one operation in flight. An
+operation takes bank slots only in cycles in which no lookup for its group is
+present at the slot stage. Its requesters are a waiting CPU command, the
+refresh queue, the learn buffer and the aging sweep. The engine chooses when it
+is idle:
+
+1. a waiting CPU command;
+2. else a waiting refresh, if three other operations have ended since the last
+   refresh, or if no learn or sweep step waits;
+3. else learn and sweep step in turn, when both wait.
+
+4.2 Learn
+---------
+
+A learn hashes its key as a MAC key and goes to its group. The engine reads
+the bucket and then:
+
+* a valid MAC entry with the key that is dynamic is rewritten with the new
+  destination and the hit bit set (counted as updated);
+* one that is static is left as it is (counted as static);
+* otherwise the key is written to the lowest-numbered bank whose word is
+  invalid and correctable, with static 0 and hit 1 (counted as added);
+* with no such bank the learn is dropped and counted as a full bucket.
+
+Neither word of a double entry is free.
+
+4.3 Aging sweep
+---------------
+
+A sweep pass visits rows 0 to 255 of every bank. Each row step reads the row of
+all banks and writes back the words that change: a dynamic MAC entry with hit 1
+gets hit 0, one with hit 0 is invalidated (counted as aged out), and every
+corrected single-bit error is written back corrected (counted as corrected). A
+word with an uncorrectable error is left as it is and counted. Entries of other
+types and static entries are only scrubbed. With ``cfg_age_interval`` = N > 0 a
+row step is requested every N cycles and passes follow each other. The SWEEP
+command starts a pass at once in every group whose sweep is idle, with row steps
+requested back to back.
+
+4.4 Refresh
+-----------
+
+A MAC source lookup that hits a dynamic entry with hit bit 0 queues a refresh
+of that bank and row in its group. The queue holds 4; a refresh that finds it
+full is dropped and counted. A refresh reads the word and, if it is still a
+valid dynamic MAC entry, writes it back with hit 1. The refresh does not compare
+the key.
+
+4.5 Init after core reset
+-------------------------
+
+When the core reset ends, each group writes the encoded invalid word to every
+row of every bank, one row in each cycle, taking every slot for 256 cycles.
+Lookups during the init are answered as a miss with ``res_error`` 0 and read no
+bank. ``lrn_ready`` stays 0 and table commands wait until every group has ended
+its init. The result table and the repartition map are not cleared by the init;
+the map returns to its reset value with the core reset, and the result table
+must be written by software before use.
+
+5 Registers
+===========
+
+5.1 Fabric registers
+--------------------
+
+The registers on the AHB-Lite slave are listed in the following table. Every
+access is 32 bits wide at an aligned address. Any other size, an unmapped
+address, or a write to a read-only register gets an ERROR response and has no
+effect.
+
+=======  ============  ====  ===========================================================
+Offset   Name          Type  Function
+=======  ============  ====  ===========================================================
+0x000    ID            RO    0x5546_5401
+0x004    STATUS        RO    bit 0 busy, 1 core in reset, 2 init done, 3 command error,
+                             4 read corrected, 5 read uncorrectable
+0x008    COMMAND       WO    writing starts a command: opcode in 3:0, double in 4
+0x00C    ADDRESS       WO    row in 7:0, bank in 11:8, group in 13:12; or an index
+0x010    WDATA0-7      WO    write data, 256 bits, WDATA0 holds bits 31:0
+0x030    RDATA0-7      RO    read data of the last read command
+0x050    IRQ_STATUS    RW1C  bit 0 command done, bit 1 ECC alarm (follows the core's alarm)
+0x054    IRQ_ENABLE    RW    enables of IRQ_STATUS
+=======  ============  ====  ===========================================================
+
+Write-only registers read as 0. ``irq`` is 1 when any enabled IRQ_STATUS bit is
+1. ADDRESS and WDATA are the held command words: they have no reset, and a
+command copies them when the core takes it.
+
+5.2 Commands
+------------
+
+A write to COMMAND while STATUS.busy is 0 sets busy and passes the command to
+the core. Busy clears when the core has completed it, and IRQ_STATUS bit 0 is
+then set. While busy is 1 a write to COMMAND, ADDRESS or WDATA, or a read of
+RDATA, gets an ERROR response. While the core is in reset a write to COMMAND
+or a read of RDATA gets an ERROR response at once and starts nothing. The
+commands are listed in the following table.
+
+======  ==============  ============================================================================
+Code    Command         Effect
+======  ==============  ============================================================================
+0x1     TABLE_READ      corrected word of (group, bank, row) into RDATA0-3 (data in 119:0, its check
+                        byte in 127:120); with double, bank+1 into RDATA4-7; STATUS bits 4 and 5
+0x2     TABLE_WRITE     data bits 119:0 of WDATA0-3, encoded, to (group, bank, row); with double
+                        also WDATA4-7 to bank+1, both in one slot
+0x3     TABLE_READ_RAW  the stored 128 bits of (group, bank, row) into RDATA0-3, uncorrected
+0x4     TABLE_WRITE_RAW WDATA0-3 stored as given, check bits included
+0x5     RESULT_READ     result-table word at index ADDRESS 9:0 into RDATA0-1
+0x6     RESULT_WRITE    WDATA0-1 to the result-table word at index ADDRESS 9:0
+0x7     MAP_READ        map entry ADDRESS 5:0 into RDATA0 bits 1:0
+0x8     MAP_WRITE       WDATA0 bits 1:0 to map entry ADDRESS 5:0
+0x9     AGE_CONFIG      WDATA0 bits 15:0 to the aging interval of every group
+0xA     SWEEP           starts a sweep pass in every group whose sweep is idle
+0xB     COUNTER_READ    counter ADDRESS 3:0 into RDATA0
+0xC     COUNTER_CLEAR   clears every counter and the ECC alarm
+======  ==============  ============================================================================
+
+Any other code, or double with an odd bank, ends at once with STATUS bit 3
+set and no effect. A table command waits for the group's engine (section 4.1).
+A result-table command takes the result table in a cycle in which no lookup
+reads it.
+
+5.3 Counters
+------------
+
+The counters are 32 bits wide, count every group's events, and wrap. They are
+listed in the following table.
+
+=====  ==================  =====================================================
+Index  Counter             Counts
+=====  ==================  =====================================================
+0      learn_added         learns written to a free slot
+1      learn_updated       learns that rewrote a dynamic entry
+2      learn_static        learns that met a static entry
+3      bucket_full         learns dropped for a full bucket
+4      refresh_done        refreshes written
+5      refresh_dropped     refreshes dropped for a full queue
+6      ecc_corrected       corrected words written back by the sweep
+7      ecc_uncorrectable   uncorrectable words read by the engine
+8      aged_out            entries invalidated by the sweep
+9      sweep_passes        sweep passes ended, one count for each group
+10     lookups             lookups taken
+11     hits                lookups that hit
+=====  ==================  =====================================================
+
+The ECC alarm is set by an uncorrectable word read by the engine and cleared by
+COUNTER_CLEAR.
+
+6 Resets
+========
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. It must be held low for at least 16 ``clk`` cycles and 4 ``hclk``
+cycles. ``ahb_hresetn`` is released on an ``hclk`` edge and must be held low for
+at least 4 ``hclk`` cycles. An AHB transfer whose address phase is in the first
+cycle after ``ahb_hresetn`` rises completes normally.
+
+``key_valid`` is ignored at the first two ``clk`` edges after ``rst_n`` rises. At
+the third edge it is taken if ``rst_n`` rose at least one setup time before the
+first edge, and ignored otherwise. From the fourth edge on every lookup gets a
+result.
