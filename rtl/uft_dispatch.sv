@@ -1,0 +1,96 @@
+// ----------------------------------------------------------------------------
+// uft_dispatch.sv : learn and table-command dispatch to the groups
+// ----------------------------------------------------------------------------
+
+module uft_dispatch
+  import uft_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // learn from the learn unit
+  input  logic                                learn_valid,
+  input  logic [MAC_KEY_BITS-1:0]             learn_key,
+  input  logic [DEST_BITS-1:0]                learn_dest,
+  input  logic [1:0]                          learn_group,
+  input  logic [8*PAIRS-1:0]                  learn_rows,
+  output logic                                learn_accept,
+
+  // table command from the command unit
+  input  logic                                command_start,
+  input  logic [GROUPS-1:0]                   command_groups,
+  input  logic [2:0]                          command_op,
+  input  logic [BANK_BITS-1:0]                command_bank,
+  input  logic [ROW_BITS-1:0]                 command_row,
+  input  logic                                command_double,
+  input  logic [2*WORD_BITS-1:0]              command_data,
+
+  // group maintenance ports
+  output logic [GROUPS-1:0]                   mnt_learn_valid,
+  input  logic [GROUPS-1:0]                   mnt_learn_ready,
+  output logic [MAC_KEY_BITS-1:0]             mnt_learn_key,
+  output logic [DEST_BITS-1:0]                mnt_learn_dest,
+  output logic [8*PAIRS-1:0]                  mnt_learn_rows,
+  output logic [GROUPS-1:0]                   mnt_cmd_valid,
+  input  logic [GROUPS-1:0]                   mnt_cmd_ready,
+  output logic [2:0]                          mnt_cmd_op,
+  output logic [BANK_BITS-1:0]                mnt_cmd_bank,
+  output logic [ROW_BITS-1:0]                 mnt_cmd_row,
+  output logic                                mnt_cmd_double,
+  output logic [2*WORD_BITS-1:0]              mnt_cmd_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Learn dispatch
+  // ---------------------------------------------------------------------------
+
+  logic learn_taken;
+
+  assign learn_taken  = |(mnt_learn_valid & mnt_learn_ready);
+  assign learn_accept = ~|mnt_learn_valid | learn_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mnt_learn_valid <= '0;
+    end else if (learn_accept) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        mnt_learn_valid[g] <= learn_valid & (learn_group == g[1:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (learn_accept & learn_valid) begin
+      mnt_learn_key  <= learn_key;
+      mnt_learn_dest <= learn_dest;
+      mnt_learn_rows <= learn_rows;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table command dispatch
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mnt_cmd_valid <= '0;
+    end else if (command_start) begin
+      mnt_cmd_valid <= command_groups;
+    end else begin
+      mnt_cmd_valid <= mnt_cmd_valid & ~mnt_cmd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_start) begin
+      mnt_cmd_op     <= command_op;
+      mnt_cmd_bank   <= command_bank;
+      mnt_cmd_row    <= command_row;
+      mnt_cmd_double <= command_double;
+    end
+  end
+
+  // the command unit holds its copy of the data words for the whole command
+  assign mnt_cmd_data = command_data;
+
+endmodule
