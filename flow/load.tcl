@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# load.tcl : libraries, design and constraints for one layout stage
+# ----------------------------------------------------------------------------
+
+set stage_start [clock milliseconds]
+source $::env(SETTINGS)
+set build_dir $::env(BUILD_DIR)
+set flow_dir  [file dirname [info script]]
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------- libraries
+set vt_names {R RVT L LVT SL SLVT}
+read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+foreach flavour $VT_FLAVOURS {
+  read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef [concat $MACRO_LEFS [expr {[info exists BLOCK_LEFS] ? $BLOCK_LEFS : {}}]] {
+  read_lef $lef
+}
+
+foreach flavour $VT_FLAVOURS {
+  set vt [dict get $vt_names $flavour]
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    set found [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib*]]
+    read_liberty [lindex $found 0]
+  }
+}
+foreach lib $MACRO_LIBS {
+  read_liberty $lib
+}
+if {[info exists BLOCK_LIBS]} {
+  foreach lib $BLOCK_LIBS {
+    read_liberty [string map [list @CORNER@ $corner] $lib]
+  }
+}
+
+# ---------------------------------------------------------------- design
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $DESIGN_NAME
+}
+
+if {[info exists ::env(SDC_FILE)]} {
+  read_sdc $::env(SDC_FILE)
+}
+source $PLATFORM_DIR/setRC.tcl
+if {[info exists EXTRA_LAYER_RC]} {
+  foreach {layer resistance} $EXTRA_LAYER_RC {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+
+# Repair adds no flop without a scan twin, no clock gate and no scan flop.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* ICG* SDF*}
+
+file mkdir $build_dir/reports
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc is_synchronizer {name} {
+  foreach pattern $::SYNC_PATTERNS {
+    if {[string first $pattern $name] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  puts [format "stage %s: %.1f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
