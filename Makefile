@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# Makefile : Twiner-UFT build from RTL to sign-off
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth synth-group synth-top equiv-group equiv-group-placed equiv-top \
+        model bench early early-group early-top validate
+
+SIGNOFF := signoff
+
+# ---------------------------------------------------------------- design
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+RTL_uft_group := $(call design_files,uft_group)
+RTL_uft_top   := $(call design_files,uft_top)
+
+SDC_uft_group := constraints/uft_group_func.sdc constraints/uft_ocv.sdc
+SDC_uft_top   := constraints/uft_top_func.sdc constraints/uft_top_crossings.sdc constraints/uft_ocv.sdc
+
+SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
+EQUIV_SCRIPTS := tools/equiv/job.yaml.in tools/equiv/prepare_netlist.py
+
+# Hand-off views of the group, written by the layout. The top is synthesized
+# against the slow view once it exists, and against a bare box before that.
+GROUP_VIEW_LIB           ?= $(BUILD)/uft_group/uft_group_SS.lib
+PLACED_NETLIST_uft_group ?= $(BUILD)/uft_group/3_place.v
+PLACED_DEF_uft_group     ?= $(BUILD)/uft_group/3_place.def
+PLACED_DEF_uft_top       ?= $(BUILD)/uft_top/3_place.def
+
+# ---------------------------------------------------------------- layout
+
+include flow/layout.mk
+
+# ---------------------------------------------------------------- stamps
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage is redone for new content and never for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------- synthesis
+
+synth: synth-group synth-top
+synth-group: $(BUILD)/uft_group/synth.v
+synth-top: $(BUILD)/uft_top/synth.v
+
+$(BUILD)/uft_group/synth.inputs: FORCE
+	$(call stamp,$(SYNTH_VERSION),$(RTL_uft_group) $(SDC_uft_group) $(SYNTH_SCRIPTS))
+
+$(BUILD)/uft_group/synth.v: $(BUILD)/uft_group/synth.inputs
+	$(call synthesize,uft_group,$(BUILD)/uft_group,$(RTL_uft_group),constraints/uft_group_func.sdc,,)
+
+$(BUILD)/uft_top/synth.inputs: FORCE
+	$(call stamp,$(SYNTH_VERSION),$(RTL_uft_top) $(SDC_uft_top) $(SYNTH_SCRIPTS) $(wildcard $(GROUP_VIEW_LIB)))
+
+$(BUILD)/uft_top/synth.v: $(BUILD)/uft_top/synth.inputs
+	$(call synthesize,uft_top,$(BUILD)/uft_top,$(RTL_uft_top),constraints/uft_top_func.sdc,uft_group,$(wildcard $(GROUP_VIEW_LIB)))
+
+# ---------------------------------------------------------------- equivalence
+
+equiv-group: $(BUILD)/uft_group/equiv_synth.pass
+equiv-group-placed: $(BUILD)/uft_group/equiv_placed.pass
+equiv-top: $(BUILD)/uft_top/equiv_synth.pass
+
+$(BUILD)/uft_group/equiv_synth.inputs: $(BUILD)/uft_group/synth.v FORCE
+	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION),$< $(RTL_uft_group) $(EQUIV_SCRIPTS))
+
+$(BUILD)/uft_group/equiv_synth.pass: $(BUILD)/uft_group/equiv_synth.inputs
+	$(call prove_equivalent,uft_group,$(BUILD)/uft_group/synth.v,$(BUILD)/uft_group/equiv_synth,$(RTL_uft_group),clk,rst_n,,,$(BUILD)/uft_group/synth_stages)
+	touch $@
+
+$(BUILD)/uft_group/equiv_placed.inputs: $(PLACED_NETLIST_uft_group) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION),$< $(RTL_uft_group) $(EQUIV_SCRIPTS))
+
+$(BUILD)/uft_group/equiv_placed.pass: $(BUILD)/uft_group/equiv_placed.inputs
+	$(call prove_equivalent,uft_group,$(PLACED_NETLIST_uft_group),$(BUILD)/uft_group/equiv_placed,$(RTL_uft_group),clk,rst_n,,,$(BUILD)/uft_group/synth_stages)
+	touch $@
+
+$(BUILD)/uft_top/equiv_synth.inputs: $(BUILD)/uft_top/synth.v FORCE
+	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION),$< $(RTL_uft_top) $(EQUIV_SCRIPTS))
+
+$(BUILD)/uft_top/equiv_synth.pass: $(BUILD)/uft_top/equiv_synth.inputs
+	$(call prove_equivalent,uft_top,$(BUILD)/uft_top/synth.v,$(BUILD)/uft_top/equiv_synth,$(RTL_uft_top),clk hclk,rst_n ahb_hresetn,uft_group,,$(BUILD)/uft_top/synth_stages)
+	touch $@
+
+# ---------------------------------------------------------------- model
+
+model:
+	$(MAKE) -C model
+
+# ---------------------------------------------------------------- sign-off
+
+# Both levels run even when the first fails, and the target fails if either does.
+bench:
+	@status=0; \
+	$(SIGNOFF) run signoff/uft_group.toml -j $(THREADS) --only lock,design,bench || status=1; \
+	$(SIGNOFF) run signoff/uft_top.toml -j $(THREADS) --only lock,design,bench || status=1; \
+	exit $$status
+
+# The early run takes the placed DEF of a level where the layout has made
+# one, and its synthesized netlist otherwise.
+EARLY_uft_group = $(or $(wildcard $(PLACED_DEF_uft_group)),$(BUILD)/uft_group/synth.v)
+EARLY_uft_top   = $(or $(wildcard $(PLACED_DEF_uft_top)),$(BUILD)/uft_top/synth.v)
+
+early: early-group early-top
+
+early-group: $(EARLY_uft_group)
+	$(SIGNOFF) run signoff/uft_group.toml -j $(THREADS) --early $<
+
+early-top: $(EARLY_uft_top)
+	$(SIGNOFF) run signoff/uft_top.toml -j $(THREADS) --early $<
+
+validate:
+	$(SIGNOFF) validate signoff/uft_group.toml
+	$(SIGNOFF) validate signoff/uft_top.toml
+	$(SIGNOFF) lock

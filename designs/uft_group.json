@@ -1,0 +1,50 @@
+{
+  "top": "uft_group",
+  "files": [
+    "rtl/uft_pkg.sv",
+    "rtl/uft_clock_gate.sv",
+    "rtl/uft_sram_256x128.sv",
+    "rtl/uft_ecc_encode.sv",
+    "rtl/uft_ecc_decode.sv",
+    "rtl/uft_bank_pair.sv",
+    "rtl/uft_hit_select.sv",
+    "rtl/uft_issue.sv",
+    "rtl/uft_maint.sv",
+    "rtl/uft_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "uft_tb",
+    "files": [
+      "rtl/uft_sync.sv",
+      "rtl/uft_reset_sync.sv",
+      "rtl/uft_sram_256x64.sv",
+      "rtl/uft_hash.sv",
+      "rtl/uft_dispatch.sv",
+      "rtl/uft_merge.sv",
+      "rtl/uft_result.sv",
+      "rtl/uft_learn.sv",
+      "rtl/uft_ahb.sv",
+      "rtl/uft_command.sv",
+      "rtl/uft_top.sv",
+      "tb/uft_tb_pkg.sv",
+      "tb/uft_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_group0"
+  },
+  "macros": [
+    {"name": "fakeram_256x128", "model": "tb/macros/fakeram_256x128.sv"},
+    {"name": "fakeram_256x64", "model": "tb/macros/fakeram_256x64.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/uft_group_func.sdc"]},
+  "spec": "doc/spec.rst",
+  "model": "model/uft_model.py",
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

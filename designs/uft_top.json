@@ -1,0 +1,51 @@
+{
+  "top": "uft_top",
+  "files": [
+    "rtl/uft_pkg.sv",
+    "rtl/uft_sync.sv",
+    "rtl/uft_reset_sync.sv",
+    "rtl/uft_clock_gate.sv",
+    "rtl/uft_sram_256x128.sv",
+    "rtl/uft_sram_256x64.sv",
+    "rtl/uft_ecc_encode.sv",
+    "rtl/uft_ecc_decode.sv",
+    "rtl/uft_bank_pair.sv",
+    "rtl/uft_hit_select.sv",
+    "rtl/uft_issue.sv",
+    "rtl/uft_maint.sv",
+    "rtl/uft_group.sv",
+    "rtl/uft_hash.sv",
+    "rtl/uft_dispatch.sv",
+    "rtl/uft_merge.sv",
+    "rtl/uft_result.sv",
+    "rtl/uft_learn.sv",
+    "rtl/uft_ahb.sv",
+    "rtl/uft_command.sv",
+    "rtl/uft_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ahb_hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "uft_tb",
+    "files": ["tb/uft_tb_pkg.sv", "tb/uft_tb.sv"],
+    "inc": []
+  },
+  "macros": [
+    {"name": "fakeram_256x128", "model": "tb/macros/fakeram_256x128.sv"},
+    {"name": "fakeram_256x64", "model": "tb/macros/fakeram_256x64.sv"},
+    {"name": "uft_group", "model": "rtl/uft_group.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/uft_top_func.sdc"]},
+  "spec": "doc/spec.rst",
+  "model": "model/uft_model.py",
+  "goal": {"figure": "bench_lookup_mlps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# uft_group.toml : sign-off configuration of the bank-group partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/uft_group.limits.toml"
+design  = "designs/uft_group.json"
+
+[files]
+synth = "build/uft_group/synth.v"
+def   = "build/uft_group/6_final.def"
+gds   = "build/uft_group/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/uft_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/uft_group_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+
+# The top's transport buses take 60% of the core period on either side of
+# the partition boundary, so the group keeps 40% for its own port logic.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# The group is tested where it stands in the top's bench, which also holds
+# the result-table SRAMs.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location during placement"
