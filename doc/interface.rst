@@ -22,43 +22,43 @@ registers, fully enough to verify the block from.
 The ports of ``uft_top`` are listed in the following table. Every data port is
 registered inside the block at the pins.
 
-==================  ====  =====  ====================================================
-Port                Dir   Clock  Function
-==================  ====  =====  ====================================================
-``clk``             in           core clock, 1.1 GHz
-``rst_n``           in    async  core reset, active low
-``hclk``            in           fabric clock, 400 MHz, asynchronous to ``clk``
-``ahb_hresetn``     in    hclk   fabric reset, active low, released on an ``hclk`` edge
-``key_valid``       in    clk    lookup request
-``key_type[1:0]``   in    clk    key type (section 2.1)
-``key_data[143:0]`` in    clk    key (section 2.1)
-``key_tag[7:0]``    in    clk    tag, returned with the result
-``res_valid``       out   clk    result of the lookup taken 14 cycles earlier
-``res_hit``         out   clk    the key was found
-``res_error``       out   clk    a word of the bucket had an uncorrectable error
-``res_tag[7:0]``    out   clk    ``key_tag`` of the lookup
-``res_data[63:0]``  out   clk    result (section 2.3)
-``lrn_valid``       in    clk    learn request
-``lrn_data[95:0]``  in    clk    learn (section 2.4)
-``lrn_ready``       out   clk    a learn is taken at an edge where both are high
-``ahb_hsel``        in    hclk   AHB-Lite slave select
-``ahb_haddr[15:0]`` in    hclk   byte address
-``ahb_htrans[1:0]`` in    hclk   transfer type
-``ahb_hwrite``      in    hclk   write
-``ahb_hsize[2:0]``  in    hclk   transfer size, only 32-bit is accepted
-``ahb_hburst[2:0]`` in    hclk   burst type, not used
-``ahb_hprot[3:0]``  in    hclk   protection, not used
-``ahb_hwdata[31:0]`` in   hclk   write data
-``ahb_hready``      in    hclk   previous transfer complete
-``ahb_hreadyout``   out   hclk   transfer complete
-``ahb_hresp``       out   hclk   0 OKAY, 1 ERROR
-``ahb_hrdata[31:0]`` out  hclk   read data
-``irq``             out   hclk   interrupt, active high level
-``scan_en``         in           scan shift enable
-``test_mode``       in           scan test mode, 0 in functional use
-``scan_in[19:0]``   in           scan chain inputs
-``scan_out[19:0]``  out          scan chain outputs
-==================  ====  =====  ====================================================
+====================  ====  =====  ======================================================
+Port                  Dir   Clock  Function
+====================  ====  =====  ======================================================
+``clk``               in           core clock, 1.1 GHz
+``rst_n``             in    async  core reset, active low
+``hclk``              in           fabric clock, 400 MHz, asynchronous to ``clk``
+``ahb_hresetn``       in    hclk   fabric reset, active low, released on an ``hclk`` edge
+``key_valid``         in    clk    lookup request
+``key_type[1:0]``     in    clk    key type (section 2.1)
+``key_data[143:0]``   in    clk    key (section 2.1)
+``key_tag[7:0]``      in    clk    tag, returned with the result
+``res_valid``         out   clk    result of the lookup taken 14 cycles earlier
+``res_hit``           out   clk    the key was found
+``res_error``         out   clk    a word of the bucket had an uncorrectable error
+``res_tag[7:0]``      out   clk    ``key_tag`` of the lookup
+``res_data[63:0]``    out   clk    result (section 2.3)
+``lrn_valid``         in    clk    learn request
+``lrn_data[95:0]``    in    clk    learn (section 2.4)
+``lrn_ready``         out   clk    a learn is taken at an edge where both are high
+``ahb_hsel``          in    hclk   AHB-Lite slave select
+``ahb_haddr[15:0]``   in    hclk   byte address
+``ahb_htrans[1:0]``   in    hclk   transfer type
+``ahb_hwrite``        in    hclk   write
+``ahb_hsize[2:0]``    in    hclk   transfer size, only 32-bit is accepted
+``ahb_hburst[2:0]``   in    hclk   burst type, not used
+``ahb_hprot[3:0]``    in    hclk   protection, not used
+``ahb_hwdata[31:0]``  in    hclk   write data
+``ahb_hready``        in    hclk   previous transfer complete
+``ahb_hreadyout``     out   hclk   transfer complete
+``ahb_hresp``         out   hclk   0 OKAY, 1 ERROR
+``ahb_hrdata[31:0]``  out   hclk   read data
+``irq``               out   hclk   interrupt, active high level
+``scan_en``           in           scan shift enable
+``test_mode``         in           scan test mode, 0 in functional use
+``scan_in[19:0]``     in           scan chain inputs
+``scan_out[19:0]``    out          scan chain outputs
+====================  ====  =====  ======================================================
 
 Scan chain ``4g+c`` (``g`` = 0 to 3, ``c`` = 0 to 3) runs through chain ``c`` of
 group ``g``. Chains 16 to 18 are the top's ``clk`` registers and chain 19 its
@@ -124,14 +124,14 @@ The key types and the bits of ``key_data`` that each uses are listed in the
 following table. Bits above the width are ignored and taken as zero, so a key
 compares equal whatever they hold.
 
-====  ==========  ======  ===============================================  ======
-Code  Type        Width   Bits of ``key_data``                              Words
-====  ==========  ======  ===============================================  ======
-0     MAC         60      FID in 59:48, MAC address in 47:0                 1
-1     IPv4 host   44      VRF in 43:32, IPv4 address in 31:0                1
-2     IPv6 host   140     VRF in 139:128, IPv6 address in 127:0             2
-3     Exact match 144     143:0                                             2
-====  ==========  ======  ===============================================  ======
+====  ===========  =====  ======================================  =====
+Code  Type         Width  Bits of ``key_data``                    Words
+====  ===========  =====  ======================================  =====
+0     MAC          60     FID in 59:48, MAC address in 47:0       1
+1     IPv4 host    44     VRF in 43:32, IPv4 address in 31:0      1
+2     IPv6 host    140    VRF in 139:128, IPv6 address in 127:0   2
+3     Exact match  144    143:0                                   2
+====  ===========  =====  ======================================  =====
 
 For a MAC lookup bit 60 of ``key_data`` marks a source lookup. It is not part
 of the key.
@@ -352,24 +352,24 @@ RDATA, gets an ERROR response. While the core is in reset a write to COMMAND
 or a read of RDATA gets an ERROR response at once and starts nothing. The
 commands are listed in the following table.
 
-======  ==============  ============================================================================
-Code    Command         Effect
-======  ==============  ============================================================================
-0x1     TABLE_READ      corrected word of (group, bank, row) into RDATA0-3 (data in 119:0, its check
-                        byte in 127:120); with double, bank+1 into RDATA4-7; STATUS bits 4 and 5
-0x2     TABLE_WRITE     data bits 119:0 of WDATA0-3, encoded, to (group, bank, row); with double
-                        also WDATA4-7 to bank+1, both in one slot
-0x3     TABLE_READ_RAW  the stored 128 bits of (group, bank, row) into RDATA0-3, uncorrected
-0x4     TABLE_WRITE_RAW WDATA0-3 stored as given, check bits included
-0x5     RESULT_READ     result-table word at index ADDRESS 9:0 into RDATA0-1
-0x6     RESULT_WRITE    WDATA0-1 to the result-table word at index ADDRESS 9:0
-0x7     MAP_READ        map entry ADDRESS 5:0 into RDATA0 bits 1:0
-0x8     MAP_WRITE       WDATA0 bits 1:0 to map entry ADDRESS 5:0
-0x9     AGE_CONFIG      WDATA0 bits 15:0 to the aging interval of every group
-0xA     SWEEP           starts a sweep pass in every group whose sweep is idle
-0xB     COUNTER_READ    counter ADDRESS 3:0 into RDATA0
-0xC     COUNTER_CLEAR   clears every counter and the ECC alarm
-======  ==============  ============================================================================
+======  ===============  ============================================================================
+Code    Command          Effect
+======  ===============  ============================================================================
+0x1     TABLE_READ       corrected word of (group, bank, row) into RDATA0-3 (data in 119:0, its check
+                         byte in 127:120); with double, bank+1 into RDATA4-7; STATUS bits 4 and 5
+0x2     TABLE_WRITE      data bits 119:0 of WDATA0-3, encoded, to (group, bank, row); with double
+                         also WDATA4-7 to bank+1, both in one slot
+0x3     TABLE_READ_RAW   the stored 128 bits of (group, bank, row) into RDATA0-3, uncorrected
+0x4     TABLE_WRITE_RAW  WDATA0-3 stored as given, check bits included
+0x5     RESULT_READ      result-table word at index ADDRESS 9:0 into RDATA0-1
+0x6     RESULT_WRITE     WDATA0-1 to the result-table word at index ADDRESS 9:0
+0x7     MAP_READ         map entry ADDRESS 5:0 into RDATA0 bits 1:0
+0x8     MAP_WRITE        WDATA0 bits 1:0 to map entry ADDRESS 5:0
+0x9     AGE_CONFIG       WDATA0 bits 15:0 to the aging interval of every group
+0xA     SWEEP            starts a sweep pass in every group whose sweep is idle
+0xB     COUNTER_READ     counter ADDRESS 3:0 into RDATA0
+0xC     COUNTER_CLEAR    clears every counter and the ECC alarm
+======  ===============  ============================================================================
 
 Any other code, or double with an odd bank, ends at once with STATUS bit 3
 set and no effect. A table command waits for the group's engine (section 4.1).
@@ -415,3 +415,146 @@ cycle after ``ahb_hresetn`` rises completes normally.
 the third edge it is taken if ``rst_n`` rose at least one setup time before the
 first edge, and ignored otherwise. From the fourth edge on every lookup gets a
 result.
+
+7 Resets and the command handshake
+==================================
+
+A command passes from the fabric to the core over a request toggle and comes
+back over an acknowledge toggle. Both ends of the handshake are reset while
+either domain is in reset. The outcome of a reset of one domain alone depends on
+the phase of the handshake in which it is asserted. The phases are:
+
+* A, idle after an odd number of commands
+* B, after the COMMAND write and before the core takes the command
+* C, while the core executes the command
+* D, after the core has acknowledged and before the fabric sees it
+* E, idle after an even number of commands
+
+The outcome of ``rst_n`` alone is listed in the following table. In every phase
+STATUS bit 1 reads 1 from at most 3 ``hclk`` cycles after ``rst_n`` falls until
+at most 3 ``hclk`` cycles after the core has left reset. In that time busy is 0,
+and a COMMAND write or an RDATA read gets ERROR and starts nothing. The table is
+cleared by the init and the map returns to its reset value.
+
+=====  ===================================================================================
+Phase  Outcome of ``rst_n`` alone
+=====  ===================================================================================
+A, E   No command runs. IRQ_STATUS does not change.
+B      The command does not run. Busy clears and IRQ_STATUS bit 0 is not set.
+C      The command stops and never runs again. A result-table write may or may not have
+       been done. Busy clears and IRQ_STATUS bit 0 is not set.
+D      The command has run once. Busy clears. IRQ_STATUS bit 0 is set if the fabric saw
+       the acknowledge before the core-reset status, and stays as it was otherwise.
+=====  ===================================================================================
+
+``ahb_hresetn`` resets the fabric side, IRQ_STATUS and IRQ_ENABLE, but not the
+held words. The core takes no command while it sees ``ahb_hresetn`` low, and a
+command that it is running goes on to its end. The outcome of ``ahb_hresetn``
+alone is listed in the following table. In every phase busy is 0 after the
+reset and IRQ_STATUS bit 0 is not set by the command.
+
+=====  ===================================================================================
+Phase  Outcome of ``ahb_hresetn`` alone
+=====  ===================================================================================
+A, E   No command runs.
+B      The command runs once if the core took it before it saw the reset, and not at
+       all otherwise.
+C, D   The command runs to its end once.
+=====  ===================================================================================
+
+Software must treat a command that was outstanding at either reset as not done
+and check what it touched. A command written after ``ahb_hresetn`` can meet a
+command that is still running in the core. It then waits until that command has
+ended and runs once. With both resets asserted together both toggles are
+cleared and busy is 0.
+
+8 Meeting requests
+==================
+
+The outcome wherever two requests can meet on one address or resource is listed
+in the following table. Where the table says either outcome is possible, the
+order is free and the testbench must accept both.
+
+=================================  ==============================================================
+Requests                           Outcome
+=================================  ==============================================================
+Lookup and engine write of the     A lookup whose slot comes before the write sees the old word,
+same row                           and one whose slot comes after sees the new word. There is no
+                                   stall or bypass, and both never share a slot.
+Learn and CPU write of the same    If the learn writes first, two copies exist: the learned
+key                                dynamic entry in the lowest free bank and the CPU's entry at
+                                   its address. Lookups return the lowest-numbered bank, and a
+                                   later learn acts on the lowest-numbered copy. If the CPU
+                                   writes first, the learn finds the entry and updates it when
+                                   dynamic or counts ``learn_static`` when static.
+Refresh and sweep step of the      If the step reads the row before the refresh writes, an entry
+same row                           with hit bit 0 is aged out and the refresh then finds it
+                                   invalid and does nothing. If the refresh writes first, the
+                                   entry survives with hit bit 0. The learn that the ingress
+                                   pipeline sends for the same source hit adds the entry again.
+Refresh and a new entry in its     The refresh does not compare the key. If the slot was aged
+slot                               out and refilled with a dynamic MAC entry since the lookup,
+                                   the new entry gets hit bit 1. A static entry or an entry of
+                                   another type is left alone.
+Double-entry CPU write and learn   The write takes both banks in one slot. A learn that wrote
+                                   into either bank before it is overwritten and stays counted
+                                   in ``learn_added``. A learn after it finds neither word free.
+                                   The same holds when software reads the pair, a learn fills
+                                   it, and software then writes it.
+Learn to a full bucket             The learn is dropped and counted in ``bucket_full``. No entry
+                                   is replaced.
+Single-bit error in a word         The word is corrected on every read. A lookup hits as usual
+                                   with ``res_error`` 0, in either word of a double entry too.
+                                   The sweep writes the word back corrected.
+Uncorrectable error in a word      The word is never a hit and never free. Every lookup of the
+                                   bucket gets ``res_error`` 1, and a hit in another bank is
+                                   still returned. A double lookup whose entry has the error in
+                                   either word is a miss with ``res_error`` 1. The sweep leaves
+                                   the word and counts it.
+Error arising after an engine      The engine writes the words that it formed from its read, so
+read                               a word that it rewrites is written clean.
+Map change and traffic             Lookups and learns taken before the MAP_WRITE takes effect
+                                   use the old group, and those after it the new one. Those in
+                                   flight during the command may use either group.
+Init and requests                  Lookups are answered as a miss with ``res_error`` 0 and read
+                                   no bank. ``lrn_ready`` is 0 and table commands wait until
+                                   every group has ended its init. Result-table and map commands
+                                   run.
+``rst_n`` and ``key_valid``        As stated in section 6.
+A lookup in every cycle to one     The group's engine gets no slot. Its learns, refreshes,
+group                              sweep steps and table commands wait until a free slot comes,
+                                   the refresh queue fills and drops, ``lrn_ready`` falls once
+                                   the learn path is full, and the AHB command stays busy. No
+                                   lookup is delayed.
+Result-table command and lookup    The command takes the result table in a cycle in which no
+                                   lookup reads it. A lookup that reads before a RESULT_WRITE
+                                   gets the old word.
+CPU read and engine write          The read returns the words as they were at its own read slot.
+=================================  ==============================================================
+
+9 Service bounds
+================
+
+.. note::
+
+   Placeholder. The cycle figures are filled in once the operation lengths of
+   the maintenance engine are known. The bounds in operations are final.
+
+The service bound of each requester at the engine, whenever free slots come, is
+listed in the following table.
+
+=============  ==============================================  ===============
+Requester      Waits at most                                    Cycles
+=============  ==============================================  ===============
+CPU command    the operation in progress                        to be filled
+Refresh        three other non-CPU operations                   to be filled
+Learn          three other non-CPU operations, in turn with     to be filled
+               sweep steps
+Sweep step     three other non-CPU operations, in turn with     to be filled
+               learns
+=============  ==============================================  ===============
+
+Every operation, CPU commands included, counts toward the three operations
+after which a waiting refresh goes first. A sweep row-step request that comes
+while one is waiting is merged with it. The learn buffer is free again as soon
+as the engine takes its learn.

@@ -1,0 +1,576 @@
+..
+   ----------------------------------------------------------------------------
+   spec.rst : specification of Twiner-UFT
+   ----------------------------------------------------------------------------
+
+============================
+Twiner-UFT specification
+============================
+
+1 Design
+========
+
+Twiner-UFT is the unified L2 and host forwarding table of one ingress pipeline
+of a switch ASIC. It takes one lookup in every ``clk`` cycle, with no
+backpressure, and returns a 64-bit result 14 cycles later, one cycle inside the
+15-cycle limit of the Twiner-UFT requirements. Learns, age refreshes, the aging
+sweep and CPU commands use the bank slots that lookups leave free. The block is
+built in ASAP7 and every SRAM is a kit macro. The ports, registers, word formats
+and ordering rules are given in the Twiner-UFT interface, and this document
+does not repeat them.
+
+The main figures are listed in the following table.
+
+====================  ==========================================================
+Item                  Value
+====================  ==========================================================
+Core clock            ``clk``, 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C
+Fabric clock          ``hclk``, 400 MHz (2.5 ns), asynchronous to ``clk``
+Scan shift            100 MHz on both clock ports
+Partitions            4 bank groups, ``uft_group`` hardened once and placed as
+                      ``u_group0`` to ``u_group3``
+Banks per group       ``BANKS_PER_GROUP`` = 8, in 4 pairs
+Group SRAMs           8 x ``fakeram_256x128`` (16.72 x 84 um)
+Top SRAMs             4 x ``fakeram_256x64`` (16.72 x 42 um), result table
+Table capacity        8,192 single words (4 groups x 8 banks x 256 rows)
+Cells (estimate)      22,000 per group and 17,000 at the top, 105,000 in all
+Lookup latency        14 cycles, fixed
+Lookup rate           1 per cycle, 893 Mlookups/s needed (section 4.2)
+====================  ==========================================================
+
+2 Levels and units
+==================
+
+2.1 Levels
+----------
+
+The design has two levels, ``uft_group`` and ``uft_top``, and each exists in
+two revisions, base and ECO. Both levels have the modes ``func`` and
+``shift``. The SDC clock names are the port names ``clk`` and ``hclk``. The
+sizing parameter lives in the package ``uft_pkg`` and is never overridden at an
+instance.
+
+``rst_n`` is asserted asynchronously and released through the reset
+synchronizer ``u_reset_sync``. ``ahb_hresetn`` is released on an ``hclk`` edge,
+as AMBA requires, so it is timed as an AHB input and used without a
+synchronizer. Every register has a synchronous reset, so no scan flop has an
+asynchronous reset pin.
+
+2.2 Units
+---------
+
+Each unit is one module in one file. The units are listed in the following
+table, the hardest first.
+
+========================  =====  ==============================================================
+Unit                      Level  Function
+========================  =====  ==============================================================
+``uft_bank_pair``         group  two SRAM wrappers, read registers, two SEC-DED decoders, two
+                                 comparators, read-back lane
+``uft_maint``             group  maintenance engine, aging and scrub sweep, init sweep,
+                                 refresh queue
+``uft_hit_select``        group  priority select and payload multiplexer, site of the ECO
+``uft_issue``             group  boundary registers, slot decision, address and write-data
+                                 fan-out
+``uft_ecc_encode``        group  check bits for the write bus
+``uft_hash``              top    masked CRC, repartition map, rows (two instances)
+``uft_dispatch``          top    broadcast of lookups and maintenance commands to the groups
+``uft_merge``             top    merge of the four group responses
+``uft_result``            top    result table and output format
+``uft_learn``             top    learn FIFO, hashing and dispatch
+``uft_ahb``               top    AHB-Lite slave and fabric-side registers
+``uft_command``           top    core-side registers, table and result commands, counters
+``uft_sram_256x128``      both   SRAM wrapper (``u_macro``)
+``uft_sram_256x64``       both   SRAM wrapper (``u_macro``)
+``uft_clock_gate``        both   ICG wrapper with scan override
+``uft_sync``              both   two-stage synchronizer
+``uft_reset_sync``        top    reset synchronizer
+========================  =====  ==============================================================
+
+The floorplan scripts find the macros by instance name. In ``uft_group`` the
+pairs are ``g_pair[p].u_pair`` and each pair holds ``u_bank_even`` (bank
+``2p``) and ``u_bank_odd`` (bank ``2p+1``). In ``uft_top`` the groups are
+``u_group0`` to ``u_group3`` and the result banks are
+``u_result.g_bank[i].u_bank``. Synchronizer instances are named ``u_sync_*``.
+
+The only clock-domain crossings are the request and acknowledge toggles of the
+command handshake, the held command and data words, the core-reset status and
+the fabric reset. All core-side configuration lives in the ``clk`` domain and
+is written through the handshake.
+
+3 Table organization
+====================
+
+A group holds four pairs, and each pair has its own CRC row, so a key has one
+candidate row in every pair. MAC and IPv4 host entries take one word in either
+bank of a pair. IPv6 host and exact-match entries take the same row in both
+banks of a pair. A bucket is therefore 8 single slots or 4 double slots. Each
+word carries 120 data bits and 8 Hsiao SEC-DED check bits. Two check bits are
+stored inverted, so neither an all-zero nor an all-one word is a codeword. The
+repartition map picks the group from the key type and 4 hash bits, so software
+can give groups to types.
+
+4 Lookup pipeline
+=================
+
+4.1 Stages
+----------
+
+A key sampled at edge ``t`` gives its result at edge ``t+14``. The register of
+stage ``k`` is loaded at edge ``t+k-1``. The stages are listed in the following
+table.
+
+=====  =============  ============================================================
+Stage  Level          Work
+=====  =============  ============================================================
+1      top            key input register at the pins
+2-3    top            masked CRC, repartition map, pair rows
+4      top to group   broadcast bus, registered at the group's ``req_`` inputs
+5      group          slot decision, SRAM address, enable and write data at the
+                      macro pins (the SRAM is the stage-5 register)
+6      group          raw SRAM word registered beside the macro pins
+7      group          syndrome and correction
+8      group          key compare, per-bank hit, static and free flags
+9      group          hit select (lowest-numbered bank) and payload into ``rsp_``
+10     group to top   return bus, registered at the merge
+11     top            merge of the four groups, result-table address (the result
+                      SRAM is the stage-11 register)
+12     top            result SRAM read data registered
+13     top            result format
+14     top            output register driving ``res_*``
+=====  =============  ============================================================
+
+The tag and type ride a delay line at the top. A lookup goes only to its own
+group, so the other three groups see a free slot in that cycle. For lookups the
+read data of a bank never leaves its channel. Correction and compare sit beside
+the macro pins, and only flags and the payload reach the select. The path from
+compare to select (stages 8 and 9 in ``uft_hit_select``) must keep at least
+100 ps of setup slack in the base design, because the ECO adds logic there.
+
+4.2 Lookup rate
+---------------
+
+The line rate of a pipeline is 12 x 25G, or 300 Gb/s. A minimum-size frame
+takes 84 bytes on the wire with its preamble and gap, so the pipeline carries
+at most 300e9 / 672 = 446.4 Mpps. Every frame needs a source and a destination
+lookup, so the block must take 892.9, about 893, Mlookups/s. At 1.1 GHz this is
+81% of the slots. When lookups spread evenly, each group sees about 20% of the
+slots taken. When the map sends all traffic to one group, that group still keeps
+19% of its slots for maintenance. The workload run of the testbench measures the
+rate as ``FIGURE lookup_mlps``, which must reach 893.
+
+5 Maintenance and ordering
+==========================
+
+5.1 Engine
+----------
+
+Each group has one maintenance engine (``uft_maint``) with at most one
+operation in flight. An operation takes a stage-5 slot only when no lookup for
+its group is present in that cycle. A read-modify-write reads the bucket in one
+free slot, receives the corrected words over the read-back lane, forms the new
+words and writes them in a later free slot. The engine writes the words it
+formed from its read, so a bit error that arises in a word after the read is
+overwritten. Every pair returns the corrected word of the addressed bank, or
+both words of a double entry, because the banks have no write mask and every
+rewrite needs the whole word.
+
+No stall or bypass is needed. The engine owns the bucket from its read to its
+write, because it is the only writer outside the init. A lookup whose slot
+comes before the engine's write sees the old word, and one whose slot comes
+after sees the new word.
+
+5.2 Requesters
+--------------
+
+The engine serves a waiting CPU command, the refresh queue, the learn buffer
+and the aging sweep. When it is idle it chooses in this order:
+
+1. a waiting CPU command
+2. a waiting refresh, if three operations of any kind have ended since the last
+   refresh, or if no learn and no sweep step waits
+3. learn and sweep step in turn when both wait, or whichever waits
+
+The command handshake lets only one CPU command be outstanding. A sweep row
+step is requested every ``cfg_age_interval`` cycles, and a request that comes
+while one is still waiting is merged with it, so requests never pile up and a
+slow engine only stretches the pass. The learn buffer holds one learn and is
+free again as soon as the engine takes it.
+
+The resulting service bounds are counted in operations and hold whenever free
+slots come. A CPU command waits at most for the operation in progress. A
+refresh waits at most three other non-CPU operations. A learn or a sweep step
+also waits at most three other non-CPU operations (the one in progress, one
+refresh and one step of the other kind). The maintenance model confirms each
+bound and shows that none of them can be lowered (section 7.2). The bounds in
+cycles follow once the operation lengths of the RTL are known.
+
+A group that receives a lookup in every cycle gives its engine no slot at all.
+Its learns, refreshes, sweep steps and table commands then wait until a free
+slot comes, and the AHB command stays busy. No lookup is ever delayed.
+
+5.3 Learn, refresh and sweep
+----------------------------
+
+A learn is hashed at the top on a second ``uft_hash`` instance and sent to its
+group. If a dynamic entry of the key is found it is rewritten with the new
+destination and the hit bit set. A static one is left alone, and otherwise the
+key goes to the lowest-numbered free bank. When two copies of the key exist, the
+lowest-numbered copy decides, as in the hit select. Neither word of a double
+entry is ever free, so a learn never splits one.
+
+A MAC source hit on a dynamic entry whose hit bit is 0 queues a refresh of that
+bank and row. The queue holds 4 entries, and a refresh that finds it full is
+dropped and counted. The other three copies of the block never see the
+station's frames, so the ingress pipeline must also send such a hit to the learn
+arbiter as a learn (Twiner-UFT integration notes, section 2).
+
+The sweep visits every row in turn, clears set hit bits, invalidates dynamic
+entries whose hit bit is clear, and writes back every corrected single-bit
+error, so it also scrubs the table. An entry therefore leaves the table on the
+second pass after its last refresh or learn.
+
+5.4 Init
+--------
+
+After ``rst_n`` every group writes the encoded invalid word to every row of
+every bank. The init takes every slot for 256 cycles, so it ends under any
+lookup load. Lookups during it are answered as a miss without an SRAM read,
+``lrn_ready`` is low and table commands wait. The result table is not cleared.
+
+6 Command handshake
+===================
+
+6.1 Operation
+-------------
+
+Software writes ADDRESS and WDATA, which are the held command words, and then
+COMMAND. The fabric side toggles its request, and the core side sees the toggle
+through a synchronizer, copies the held words, runs the command and
+toggles its acknowledge. STATUS.busy is set by the COMMAND write and cleared
+when the synchronized acknowledge equals the request. The held words cannot
+change while busy is 1, because writes to them get ERROR.
+
+6.2 Resets
+----------
+
+Both ends of the handshake are reset while either domain is in reset. The rules
+are listed here, and the handshake model checks them:
+
+* The fabric side clears its request and its busy flag while ``ahb_hresetn`` is
+  low or while the synchronized core-reset status is 1. COMMAND writes and RDATA
+  reads get ERROR while the core is in reset.
+* The core side clears its acknowledge and its copy of the last request while
+  ``rst_n`` is low or while the synchronized ``ahb_hresetn`` is low, and it takes
+  no command in that time. A command that is already running when the fabric
+  reset is seen goes on to its end, and its end toggles nothing.
+* The held words have no reset.
+* The core-reset status into ``hclk`` and ``ahb_hresetn`` into ``clk`` pass
+  synchronizers without a reset of their own, so each reset is seen whatever the
+  other domain does.
+
+A toggle that a reset clears must never reach the other domain before the
+status of that reset. Each toggle therefore passes one register stage more than
+the status that it must follow, three stages against two. The status is also
+launched first, because ``ahb_hresetn`` and the core reset status change before
+the toggle registers that they clear.
+
+The minimum reset widths of the Twiner-UFT interface, section 6, must cover the
+return of the cleared toggle. When ``rst_n`` falls, the acknowledge is cleared
+at the next ``clk`` edge (0.9 ns) and reaches the fabric within 4 ``hclk`` edges
+(10 ns), which is inside 16 ``clk`` cycles (14.5 ns). When ``ahb_hresetn``
+falls, the request is cleared at the next ``hclk`` edge (2.5 ns) and reaches
+the core within 4 ``clk`` edges (3.6 ns), which is inside 4 ``hclk`` cycles
+(10 ns). At power-up both resets must be asserted together with both clocks
+running for these widths, because the synchronizers without a reset start
+unknown.
+
+6.3 Model findings
+------------------
+
+The handshake model showed that the reset rules alone are not enough. In a
+model in which every crossing may deliver in any order, it finds these failures:
+
+* Idle after an odd count, ``ahb_hresetn`` clears the request. If the core sees
+  the toggle before the fabric reset, it takes it as a new request and runs the
+  held command a second time.
+* After a second COMMAND write, ``rst_n`` clears the acknowledge. If the fabric
+  sees the toggle before the core-reset status, it reports a command as done
+  that never ran.
+* A reset that ends before its cleared toggle has crossed leaves a toggle owed,
+  and the next command is then taken twice or ends at once.
+
+The extra register stage on each toggle closes the first two, and the minimum
+widths close the third. The model also shows that a new command written after a
+fabric reset can meet a command that the reset has orphaned in the core. The new
+command then waits until the old one has ended, and runs once.
+
+7 Model checking
+================
+
+7.1 Models
+----------
+
+The command handshake and the group's maintenance pipeline were checked in
+Murphi with Rumur before the maintenance RTL was written. ``make -C model``
+builds and runs both, and ``make -C model mutants`` runs variants that must
+fail. Neither runs in CI. The models are listed in the following table.
+
+=================  ================================================================
+Model              Contents
+=================  ================================================================
+``handshake.m``    request and acknowledge toggles, core-reset status and fabric
+                   reset, each crossing as level changes in flight that the receiver
+                   sees in order or misses as a pulse, a toggle cleared by a reset
+                   kept behind that reset's status, held words with no reset, both
+                   toggle parities and a power-up start, up to three resets of
+                   either domain in any phase
+``maint.m``        one bucket of one pair (two banks), one learnable MAC key and one
+                   double key, the lookup pipeline to stage 9, the refresh queue
+                   (depth 4), learn buffer, sweep requests, CPU reads, single and
+                   double writes, the engine's read-modify-write with the read
+                   returning 3 cycles after its slot, the init, one bit error
+                   (single or double) and one core reset, cycle by cycle
+=================  ================================================================
+
+The handshake model treats a message that its receiver does not expect as an
+error. It checks that no command runs unrequested or twice, that no command is
+reported done before it ran, that busy always clears, and that both domains can
+always return to idle.
+
+The maintenance model checks ownership (no write into the bucket between the
+engine's read and write), data (no entry lost without a counted cause or a CPU
+write, a double entry never split by a learn, no two copies of a key unless
+software wrote one), and the service bound of every requester.
+
+7.2 Results
+-----------
+
+The results of the last runs (4 threads) are listed in the following table.
+
+=================================  ============  ==========  ==========================================
+Run                                States        Time        Result
+=================================  ============  ==========  ==========================================
+``handshake.m``                    12,367        below 1 s   pass, every reset-phase cover reached
+``maint.m``                        13,015,100    145 s       pass, every cover reached
+``UNORDERED`` = 1                  40            below 1 s   fails, request toggled while pending
+``rst_n`` released early           67            below 1 s   fails, acknowledge with no command
+``ahb_hresetn`` released early     100           below 1 s   fails, request toggled while pending
+double entry half taken as free    18,407        below 1 s   fails, entry lost uncounted
+refresh bound lowered to 2         1,515,731     14 s        fails, refresh waited too long
+learn bound lowered to 2           2,773,840     25 s        fails, learn waited too long
+sweep bound lowered to 2           980,937       7 s         fails, sweep step waited too long
+=================================  ============  ==========  ==========================================
+
+The state counts of failing runs vary a little from run to run, because the
+verifier stops at the first error that any of its threads finds.
+
+The maintenance model found no fault in the ordering rules of the Twiner-UFT
+interface, section 4, with the decisions of section 7.3. The handshake model
+found the failures of section 6.3. Each counterexample is a testbench case
+(Twiner-UFT design review, DR-4).
+
+7.3 Decisions
+-------------
+
+Writing the models needed these decisions, which the RTL must follow:
+
+* With two copies of a key, a learn acts on the lowest-numbered copy.
+* The engine writes the words it formed from its read data, and it does not
+  read the bucket again before the write.
+* Every operation, CPU commands included, counts toward the three operations
+  after which a waiting refresh goes first.
+* A sweep request that finds one waiting is merged with it.
+* The learn buffer is free as soon as the engine takes the learn.
+* A CPU write by address is counted as the software's own act, so an entry that
+  it overwrites is not a lost entry. The single-slot double write closes the
+  window inside one command, but a learn can still land between a software read
+  and the software's write (Twiner-UFT interface, section 8).
+
+7.4 Limits of the models
+------------------------
+
+The maintenance model had to be cut to finish in five minutes. It holds one pair
+and one row, so the sweep's walk over rows, pairs three and four, and the
+read-back lane's width are not modeled. It has one learnable key, and software
+writes only static entries, so two dynamic copies and a full bucket of two MAC
+keys are not reached. It allows one bit error and one core reset. It does not
+prove liveness, because the proof did not finish in ten minutes at this size.
+The bounded waits stand in for it, and every operation ends within two free
+slots and the read latency. The result table, the merge, the counters and the
+handshake are outside it. The handshake model abstracts every synchronizer to
+level changes in flight. It takes the extra register stage as an ordering
+between a cleared toggle and its reset's status, and the minimum reset widths as
+the time for the cleared toggle to arrive, and it checks neither in cycles.
+
+8 Floorplan
+===========
+
+8.1 Group
+---------
+
+Utilization counts standard cells, taps and macros over the core area, as the
+flow and the sign-off placement figure count it. The group's size is derived in
+the following table.
+
+===========================================  ==============
+Item                                         Value
+===========================================  ==============
+Macros, 8 x 16.72 x 84 um                    11,236 um2
+Routed cells (scan flops, SRAM hold fixes,   3,500 um2
+growth from scan netlist to routing)
+Sum                                          14,736 um2
+Core area at 50% utilization                 29,472 um2
+Outline, 162 x 184 um                        29,808 um2
+Utilization of the outline                   49.4%
+===========================================  ==============
+
+A group holds two rows of two pairs. In each pair one bank is placed MY and the
+other R0, so both pin edges face a shared channel of about 35 um. A pair is
+therefore 16.72 + 35 + 16.72 = 68.4 um wide. A spine of about 24 um between the
+two pairs of a row, bounded by macro backs, holds the issue, select and
+maintenance logic. Two pairs and the spine take 160.9 um of the 162 um width.
+Two macro rows take 168 um of the height, a band of about 10 um along the south
+edge holds the boundary registers, and about 6 um remain for edge clearance.
+The macros block M1 to M4 only, so spine and channels join over them on M5 and
+M6. Every group pin, the clock included, stands on the south edge. A count of 6
+or 10 banks, if trial synthesis chooses it, gets its own floorplan before the
+outline is frozen.
+
+8.2 Die
+-------
+
+The four groups stand in a row along the north edge with channels of 10 um
+between them, which is inside the limit of 12 um. A strip of about 50 um along
+the south edge holds the top's datapath: the hash under the key pins, the merge
+and the result SRAMs under the result pins, and the learn unit to the east. A
+column of about 25 um at the west end holds the AHB, command and reset logic
+beside their pins. The die is derived in the following table.
+
+==========================================  ==============
+Item                                        Value
+==========================================  ==============
+Groups, 4 x 162 um                          648 um
+Channels, 3 x 10 um                         30 um
+West column                                 25 um
+Width with 12 um of edge clearance          715 um
+Height, 184 um group and 50 um strip        234 um
+Height with 6 um of edge clearance          240 um
+Aspect ratio                                2.98
+==========================================  ==============
+
+The key broadcast and the returns run east and west in the strip only, because
+the groups own M1 to M6 and M8 and M9 carry power. The final outline is derived
+from the placed area at RTL freeze.
+
+8.3 Pins
+--------
+
+The pin groups are placed as listed in the following table.
+
+====================================  ============  =========================================
+Group                                 Edge          Order
+====================================  ============  =========================================
+Key (``key_*``)                       south         west end
+Result (``res_*``)                    south         middle
+Learn (``lrn_*``)                     south         east end
+AHB-Lite, ``irq``, ``ahb_hresetn``    west
+Scan, ``scan_en``, ``test_mode``      west
+``clk``, ``rst_n``, ``hclk``          west
+====================================  ============  =========================================
+
+The south order is the port order of the ingress pipeline.
+
+9 Clocking and scan
+===================
+
+``clk`` enters on the west edge and runs as a trunk along the south strip to
+the clock pin of each group. The top balances its own leaves to the groups'
+insertion delay. Inside a group the SRAM clock pins are tapped about 50 ps ahead
+of the register leaves. This meets the macros' 50 ps hold time at FF with few
+delay cells and gives the read stage that time back. The 50 ps is an estimate,
+because the SRAM Liberty has one typical table only. ``hclk`` serves only the
+west column.
+
+Register banks that are idle in most cycles are clock gated through
+``uft_clock_gate``, whose ICG has its SE pin on ``scan_en``. The read registers
+of an unaddressed group are the largest saving.
+
+Every flop except the synchronizer stages is on a scan chain. The chains are
+listed in the following table.
+
+==============  ======  ======  ======================================
+Level           Chains  Clock   Ports
+==============  ======  ======  ======================================
+Each group      4       clk     ``scan_in[3:0]``, ``scan_out[3:0]``
+Top             3       clk     ``scan_in[18:16]``, ``scan_out[18:16]``
+Top             1       hclk    ``scan_in[19]``, ``scan_out[19]``
+==============  ======  ======  ======================================
+
+``test_mode`` passes ``rst_n`` straight to the logic so that capture can
+control it. The reset synchronizer stays off the chains.
+
+10 Power grid
+=============
+
+Each group has M1 and M2 rails, M3 and M5 straps, and M6 straps that are its
+supply pins. The M4 supply stripes of the SRAMs are joined by M5 straps over
+them. The top adds M7 straps, which it also routes signals on, and an M8 and M9
+mesh fed from the chip's bumps. The bumps stand on a 40 um pitch for each rail
+and are modelled as their pad footprints, about 18 x 6 sites for each rail
+over the die.
+
+The drops of the two levels add, so the limit of 2.5% of 0.63 V (15.75 mV) is
+shared between them as listed in the following table.
+
+=========  ==========  ==========
+Level      Share       Drop
+=========  ==========  ==========
+Group      0.5%        3.15 mV
+Top        2.0%        12.6 mV
+Sum        2.5%        15.75 mV
+=========  ==========  ==========
+
+The top takes the larger share because it carries the current of every group
+from the bumps. Each ``fakeram_256x128`` counts with 4 mW on top of its Liberty
+power of about 3 mW at 1.1 GHz, and each ``fakeram_256x64`` with 2.5 mW on top
+of its own. A group then draws about 67 mW over 0.03 mm2, which is 2.2 W/mm2 and
+about 106 mA at 0.63 V. These power figures are estimates, because the SRAM Liberty
+has one typical table only.
+
+11 Timing budgets
+=================
+
+The port budgets of the Twiner-UFT requirements count from the mean clock
+arrival at the port registers. They are listed in the following table.
+
+==================================  =========  ==========  =====
+Group                               Input max  Output max  Min
+==================================  =========  ==========  =====
+Key                                 0.360 ns               0
+Result                                         0.410 ns    0
+Learn                               0.455 ns   0.455 ns    0
+AHB (``ahb_hresetn`` too), ``irq``  1.3 ns     1.3 ns      0
+Every port in ``shift``             3.0 ns     3.0 ns      0
+==================================  =========  ==========  =====
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+Crossings carry ``set_max_delay`` of at most 0.9 ns. Setup uncertainty is 27 ps
+and hold uncertainty 8 ps, with 5% OCV, at SS and FF.
+
+The group budgets give the wide transport buses the larger share of the period.
+A group input arrives at 60% of the period and a group output must leave by 40%,
+so both the input and the output delay of a group are 0.545 ns and the group
+keeps 0.364 ns on each side. SRAM setup, hold and clock-to-output times come
+from the typical table alone, so every slack on an SRAM pin is an estimate.
+
+12 ECO provisions
+=================
+
+The ECO makes the hit select prefer a static entry over the lowest-numbered
+bank when a key hits in more than one bank of a group, which a CPU write racing
+a learn of the same key can cause. The static flag of every bank is already an
+input of ``uft_hit_select``, so the change is combinational and adds no flop.
+Spare gates are placed beside the select. The ECO may add or move at most 300
+cells per group, and the macros, pins, power grid and clock tree stay as they
+are.
