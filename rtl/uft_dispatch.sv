@@ -44,10 +44,10 @@ module uft_dispatch
   // Learn dispatch
   // ---------------------------------------------------------------------------
 
-  logic learn_taken;
-
-  assign learn_taken  = |(mnt_learn_valid & mnt_learn_ready);
-  assign learn_accept = ~|mnt_learn_valid | learn_taken;
+  // A group's ready only clears its valid. It arrives late from across the
+  // die, so it is kept off the learn pipeline, and a learn leaves one cycle
+  // after the previous one was taken.
+  assign learn_accept = ~|mnt_learn_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,6 +56,8 @@ module uft_dispatch
       for (int g = 0; g < GROUPS; g++) begin
         mnt_learn_valid[g] <= learn_valid & (learn_group == g[1:0]);
       end
+    end else begin
+      mnt_learn_valid <= mnt_learn_valid & ~mnt_learn_ready;
     end
   end
 
@@ -81,16 +83,16 @@ module uft_dispatch
     end
   end
 
+  // The data words are registered here, in the strip between the groups, and
+  // not driven from the command unit at the west end of the die.
   always_ff @(posedge clk) begin
     if (command_start) begin
       mnt_cmd_op     <= command_op;
       mnt_cmd_bank   <= command_bank;
       mnt_cmd_row    <= command_row;
       mnt_cmd_double <= command_double;
+      mnt_cmd_data   <= command_data;
     end
   end
-
-  // the command unit holds its copy of the data words for the whole command
-  assign mnt_cmd_data = command_data;
 
 endmodule

@@ -62,6 +62,18 @@ module uft_group
   assign scan_out = '0;
 
   // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // The pin drives one flop, and that flop drives the group's reset net, so
+  // the fan-out does not eat into the input budget of the pin.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Issue
   // ==========================================================================
 
@@ -89,7 +101,7 @@ module uft_group
 
   uft_issue u_issue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_type       (req_type),
@@ -138,7 +150,7 @@ module uft_group
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     uft_bank_pair u_pair (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .scan_en      (scan_en),
       .bank_enable  (bank_enable[2*p +: 2]),
       .bank_write   (bank_write),
@@ -169,7 +181,7 @@ module uft_group
 
   uft_hit_select u_hit_select (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .lookup_valid    (lookup_valid),
     .lookup_read     (lookup_read),
     .lookup_source   (lookup_source),
@@ -196,7 +208,7 @@ module uft_group
 
   uft_maint u_maint (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .mnt_learn_valid  (mnt_learn_valid),
     .mnt_learn_ready  (mnt_learn_ready),

@@ -63,8 +63,13 @@ module uft_learn
   logic                             fifo_empty;
   logic                             pop;
 
+  logic                  head_valid;
+  logic [ENTRY_BITS-1:0] head;
+  logic                  head_load;
+
   assign fifo_empty = (count == '0);
-  assign pop        = learn_accept & ~fifo_empty;
+  assign head_load  = ~head_valid | learn_accept;
+  assign pop        = head_load & ~fifo_empty;
   assign count_next = count + input_valid - pop;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -112,9 +117,21 @@ module uft_learn
   // Learn hash, stages 2 and 3
   // ---------------------------------------------------------------------------
 
-  logic [ENTRY_BITS-1:0] head;
+  // The head of the FIFO is registered ahead of the hash, so the read mux and
+  // the CRC trees fall in different cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= ~fifo_empty;
+    end
+  end
 
-  assign head = entries[read_pointer];
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head <= entries[read_pointer];
+    end
+  end
 
   uft_hash #(
     .KEY_WIDTH (MAC_KEY_BITS),
@@ -124,7 +141,7 @@ module uft_learn
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .advance    (learn_accept),
-    .in_valid   (~fifo_empty),
+    .in_valid   (head_valid),
     .in_type    (TYPE_MAC),
     .in_key     (head[MAC_KEY_BITS-1:0]),
     .in_side    (head[ENTRY_BITS-1:MAC_KEY_BITS]),

@@ -23,7 +23,10 @@ module uft_reset_sync (
     end
   end
 
-  // test mode hands the pin straight to the logic, so capture can control it
-  assign sync_reset_n = test_mode ? async_reset_n : stage2;
+  // Test mode lets the pin release the logic directly, so capture controls
+  // it. An OR is used in place of a mux because stage2 is already low
+  // whenever the pin is, and a mux gains a consensus term that carries the
+  // raw reset past the synchronizer with test_mode at 0.
+  assign sync_reset_n = stage2 | (test_mode & async_reset_n);
 
 endmodule

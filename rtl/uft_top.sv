@@ -62,6 +62,9 @@ module uft_top
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic [15:0] group_scan_in;
+  logic [15:0] group_scan_out;
+  logic fabric_rst_n;
 
   uft_reset_sync u_reset_sync (
     .clk           (clk),
@@ -69,6 +72,12 @@ module uft_top
     .test_mode     (test_mode),
     .sync_reset_n  (core_rst_n)
   );
+
+  // The fabric reset is registered on hclk before it crosses, so the crossing
+  // starts at a flop and not at a pin that has spent 1.3 ns outside.
+  always_ff @(posedge hclk) begin
+    fabric_rst_n <= ahb_hresetn;
+  end
 
   // ---------------------------------------------------------------------------
   // Stage 1 key registers
@@ -267,8 +276,8 @@ module uft_top
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[3:0]),
-    .scan_out         (scan_out[3:0]),
+    .scan_in          (group_scan_in[3:0]),
+    .scan_out         (group_scan_out[3:0]),
     .req_valid        (req_valid[0]),
     .req_type         (req_type),
     .req_source       (req_source),
@@ -307,8 +316,8 @@ module uft_top
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[7:4]),
-    .scan_out         (scan_out[7:4]),
+    .scan_in          (group_scan_in[7:4]),
+    .scan_out         (group_scan_out[7:4]),
     .req_valid        (req_valid[1]),
     .req_type         (req_type),
     .req_source       (req_source),
@@ -347,8 +356,8 @@ module uft_top
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[11:8]),
-    .scan_out         (scan_out[11:8]),
+    .scan_in          (group_scan_in[11:8]),
+    .scan_out         (group_scan_out[11:8]),
     .req_valid        (req_valid[2]),
     .req_type         (req_type),
     .req_source       (req_source),
@@ -387,8 +396,8 @@ module uft_top
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[15:12]),
-    .scan_out         (scan_out[15:12]),
+    .scan_in          (group_scan_in[15:12]),
+    .scan_out         (group_scan_out[15:12]),
     .req_valid        (req_valid[3]),
     .req_type         (req_type),
     .req_source       (req_source),
@@ -424,6 +433,12 @@ module uft_top
 
   // the top's own chains are stitched in layout
   assign scan_out[19:16] = '0;
+
+  // Scan data to and from the groups crosses the die, so it is gated by
+  // scan_en. In functional use these wires then carry a constant and leave
+  // no path to time against the functional budget of the scan ports.
+  assign group_scan_in   = scan_in[15:0] & {16{scan_en}};
+  assign scan_out[15:0]  = group_scan_out & {16{scan_en}};
 
   // ---------------------------------------------------------------------------
   // Merge, stages 10 and 11
@@ -526,7 +541,7 @@ module uft_top
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
-    .fabric_reset_n       (ahb_hresetn),
+    .fabric_reset_n       (fabric_rst_n),
     .request_toggle       (request_toggle),
     .held_command         (held_command),
     .held_address         (held_address),
