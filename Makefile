@@ -7,7 +7,8 @@ include tools/tools.mk
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth synth-group synth-top equiv-group equiv-group-placed equiv-top \
-        model bench early early-group early-top validate
+        model bench early early-group early-top validate function-group function-top \
+        gate-group gate-group-cases gate-case ci
 
 SIGNOFF := signoff
 
@@ -106,6 +107,16 @@ bench:
 	$(SIGNOFF) run signoff/uft_top.toml -j $(THREADS) --only lock,design,bench || status=1; \
 	exit $$status
 
+# The function checks of CI, each level in a folder of its own.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS    ?= 8
+
+function-group:
+	$(SIGNOFF) run signoff/uft_group.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_group
+
+function-top:
+	$(SIGNOFF) run signoff/uft_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_top
+
 # The early run takes the placed DEF of a level where the layout has made
 # one, and its synthesized netlist otherwise.
 EARLY_uft_group = $(or $(wildcard $(PLACED_DEF_uft_group)),$(BUILD)/uft_group/synth.v)
@@ -118,6 +129,47 @@ early-group: $(EARLY_uft_group)
 
 early-top: $(EARLY_uft_top)
 	$(SIGNOFF) run signoff/uft_top.toml -j $(THREADS) --early $<
+
+# ---------------------------------------------------------------- placement gate
+
+# The placed group must have no unconstrained endpoint, no constraint that
+# matches nothing, only fixed and legal macros, and every supply pin tied.
+GATE_ENV = SETTINGS=flow/settings/uft_group.tcl BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/uft_group THREADS=$(THREADS)
+
+define placement_gate
+	@mkdir -p $(dir $(3))
+	@env $(GATE_ENV) SDC_FILE=$(2) INPUT_DB=$(1) $(PNR) -exit flow/placement_gate.tcl > $(3) 2>&1 \
+	  || { grep -A12 '^FAIL' $(3) || tail -5 $(3); exit 1; }
+	@if grep -q 'WARNING STA-[0-9]*\].* not found' $(3); then \
+	  grep 'not found' $(3); echo "placement gate: a constraint matches nothing"; exit 1; fi
+	@grep '^placement gate' $(3)
+endef
+
+gate-group: $(BUILD)/uft_group/3_place.odb
+	$(call placement_gate,$<,constraints/uft_group_func.sdc,$(BUILD)/uft_group/reports/placement_gate.log)
+
+# Each bad input must stop the gate: a constraint on a port that does not
+# exist, and the database from before the chains are stitched, whose scan
+# inputs are still unconstrained endpoints.
+gate-group-cases: $(BUILD)/uft_group/3_place.odb $(BUILD)/uft_group/3_1_global.odb
+	@if $(MAKE) --no-print-directory gate-case DB=$(BUILD)/uft_group/3_place.odb \
+	    SDC=tests/cases/placement_gate_unmatched.sdc LOG=$(BUILD)/gate_cases/unmatched.log > /dev/null 2>&1; then \
+	  echo "placement gate passed a constraint that matches nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory gate-case DB=$(BUILD)/uft_group/3_1_global.odb \
+	    SDC=constraints/uft_group_func.sdc LOG=$(BUILD)/gate_cases/unstitched.log > /dev/null 2>&1; then \
+	  echo "placement gate passed unconstrained endpoints"; exit 1; fi
+	@echo "placement gate cases: 2 bad inputs rejected"
+
+gate-case:
+	$(call placement_gate,$(DB),$(SDC),$(LOG))
+
+# ---------------------------------------------------------------- CI
+
+CI_STEPS := validate function-group function-top synth place-group gate-group gate-group-cases \
+            equiv-group-placed check-floorplan-group check-floorplan-cases early-group early-top
+
+ci:
+	@bash scripts/run_steps.sh $(CI_STEPS)
 
 validate:
 	$(SIGNOFF) validate signoff/uft_group.toml
