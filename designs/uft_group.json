@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "uft_tb",
     "files": [
@@ -35,16 +43,45 @@
       "tb/uft_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_group0"
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=handshake",
+      "+test=aging",
+      "+test=entries",
+      "+test=flood",
+      "+test=learn",
+      "+test=registers"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40
   },
   "macros": [
-    {"name": "fakeram_256x128", "model": "tb/macros/fakeram_256x128.sv"},
-    {"name": "fakeram_256x64", "model": "tb/macros/fakeram_256x64.sv"}
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/macros/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/macros/fakeram_256x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/uft_group_func.sdc"]},
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/uft_group_func.sdc"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/uft_model.py",
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,27 +25,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "uft_tb",
-    "files": ["tb/uft_tb_pkg.sv", "tb/uft_tb.sv"],
-    "inc": []
+    "files": [
+      "tb/uft_tb_pkg.sv",
+      "tb/uft_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=handshake",
+      "+test=aging",
+      "+test=entries",
+      "+test=flood",
+      "+test=learn",
+      "+test=registers"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40
   },
   "macros": [
-    {"name": "fakeram_256x128", "model": "tb/macros/fakeram_256x128.sv"},
-    {"name": "fakeram_256x64", "model": "tb/macros/fakeram_256x64.sv"},
-    {"name": "uft_group", "model": "rtl/uft_group.sv"}
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/macros/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/macros/fakeram_256x64.sv"
+    },
+    {
+      "name": "uft_group",
+      "model": "rtl/uft_group.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/uft_top_func.sdc"]},
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/uft_top_func.sdc"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/uft_model.py",
-  "goal": {"figure": "bench_lookup_mlps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_lookup_mlps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

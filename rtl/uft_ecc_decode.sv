@@ -25,6 +25,15 @@ module uft_ecc_decode
 
   localparam logic [CHECK_BITS-1:0][DATA_BITS-1:0] CHECK_MASK = check_masks();
 
+  // check column of each data bit
+  function automatic logic [DATA_BITS-1:0][CHECK_BITS-1:0] data_columns();
+    for (int j = 0; j < DATA_BITS; j++) begin
+      data_columns[j] = hsiao_column(j);
+    end
+  endfunction
+
+  localparam logic [DATA_BITS-1:0][CHECK_BITS-1:0] COLUMN = data_columns();
+
   logic [DATA_BITS-1:0]  stored_data;
   logic [CHECK_BITS-1:0] stored_check;
   logic [CHECK_BITS-1:0] syndrome;
@@ -42,7 +51,7 @@ module uft_ecc_decode
   // flip the data bit whose column matches
   always_comb begin
     for (int j = 0; j < DATA_BITS; j++) begin
-      data[j] = stored_data[j] ^ (syndrome == hsiao_column(j));
+      data[j] = stored_data[j] ^ (syndrome == COLUMN[j]);
     end
   end
 
