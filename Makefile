@@ -35,6 +35,7 @@ PLACED_DEF_uft_top       ?= $(BUILD)/uft_top/3_place.def
 # ---------------------------------------------------------------- layout
 
 include flow/layout.mk
+include flow/own_checks.mk
 
 # ---------------------------------------------------------------- stamps
 
