@@ -7,7 +7,6 @@ module uft_command
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_en,
 
   // fabric side of the handshake, asynchronous here
   input  logic                                 fabric_reset_n,
@@ -138,20 +137,14 @@ module uft_command
   logic                   double_entry;
   logic [13:0]            address;
   logic [2*WORD_BITS-1:0] write_data;
-  logic                   copy_clk;
 
-  uft_clock_gate u_gate_copy (
-    .clk       (clk),
-    .enable    (take),
-    .scan_en   (scan_en),
-    .gated_clk (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk) begin
-    opcode       <= held_command[3:0];
-    double_entry <= held_command[4];
-    address      <= held_address;
-    write_data   <= held_write_data;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      opcode       <= held_command[3:0];
+      double_entry <= held_command[4];
+      address      <= held_address;
+      write_data   <= held_write_data;
+    end
   end
 
   // decode
@@ -288,14 +281,21 @@ module uft_command
 
   assign execute = (state == STATE_EXECUTE);
 
+  // repartition map
+  logic [1:0] map_entry [MAP_ENTRIES];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < MAP_ENTRIES; i++) begin
-        map_groups[2*i +: 2] <= 2'(i % GROUPS);
+        map_entry[i] <= 2'(i % GROUPS);
       end
     end else if (execute & (opcode == CMD_MAP_WRITE)) begin
-      map_groups[2*address[5:0] +: 2] <= write_data[1:0];
+      map_entry[address[5:0]] <= write_data[1:0];
     end
+  end
+
+  for (genvar i = 0; i < MAP_ENTRIES; i++) begin : g_map
+    assign map_groups[2*i +: 2] = map_entry[i];
   end
 
   always_ff @(posedge clk) begin
@@ -389,7 +389,6 @@ module uft_command
   logic                   read_load;
   logic [2*WORD_BITS-1:0] read_next;
   logic [31:0]            counter_value;
-  logic                   read_clk;
 
   assign counter_value = (address[3:0] < 4'(COUNTERS)) ? counters[address[3:0]] : '0;
 
@@ -398,7 +397,7 @@ module uft_command
     read_next = '0;
     if (execute & (opcode == CMD_MAP_READ)) begin
       read_load      = 1'b1;
-      read_next[1:0] = map_groups[2*address[5:0] +: 2];
+      read_next[1:0] = map_entry[address[5:0]];
     end else if (execute & (opcode == CMD_COUNTER_READ)) begin
       read_load       = 1'b1;
       read_next[31:0] = counter_value;
@@ -411,15 +410,13 @@ module uft_command
     end
   end
 
-  uft_clock_gate u_gate_read (
-    .clk       (clk),
-    .enable    (read_load),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data <= read_next;
+  // A plain enable, not a clock gate: the load condition falls at the edge
+  // that loads, and a gated clock one delta late then samples the next word
+  // in simulation of the flattened netlist.
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_data <= read_next;
+    end
   end
 
   always_ff @(posedge clk) begin

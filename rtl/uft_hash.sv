@@ -178,7 +178,9 @@ module uft_hash
   logic [1:0] group;
   logic       stage3_clk;
 
-  assign group = map_groups[2*{stage2_type, stage2_hash} +: 2];
+  // The entry index is doubled by a shift in the concatenation, so the
+  // select keeps the same width in every tool that reads it.
+  assign group = map_groups[{stage2_type, stage2_hash, 1'b0} +: 2];
 
   // The group is also kept one-hot, so a valid for each group leaves a
   // register with no decode behind it.

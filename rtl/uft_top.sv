@@ -540,7 +540,6 @@ module uft_top
   uft_command u_command (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .scan_en              (scan_en),
     .fabric_reset_n       (fabric_rst_n),
     .request_toggle       (request_toggle),
     .held_command         (held_command),
