@@ -13,7 +13,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
-# test mode bypasses the reset synchronizer, so rst_n is a plain timed input here
+# test mode bypasses the reset synchronizer
 set_case_analysis 1 [get_ports test_mode]
 
 # ---------------------------------------------------------------- electrical
@@ -31,7 +31,7 @@ set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # core-clock ports, chains 0 to 18 among them
-set core_inputs  [get_ports {rst_n key_valid key_type[*] key_data[*] key_tag[*] lrn_valid lrn_data[*]
+set core_inputs  [get_ports {key_valid key_type[*] key_data[*] key_tag[*] lrn_valid lrn_data[*]
                              scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                              scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
                              scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
@@ -56,3 +56,10 @@ set_output_delay {*}$fabric -min 0    $fabric_outputs
 # ---------------------------------------------------------------- crossings
 
 source [file join [file dirname [info script]] uft_top_crossings.sdc]
+
+# Test mode takes rst_n past the synchronizer to every core register, and the
+# core-reset status from there into the fabric's synchronizer. The pin is
+# asynchronous to both clocks, so it is bounded like a crossing, as in the
+# functional mode, and has no hold check.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
