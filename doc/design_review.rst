@@ -23,19 +23,19 @@ DR-1   A station that sends only into pipeline 0   serious   A MAC hit reports i
        so copies 1 to 3 age it out on the second             source hit with hit bit 0 to the learn          it still hits after three.
        pass and its frames flood.                            arbiter, and a learn rewrites a matching
                                                              dynamic entry with the hit bit set.
-DR-2   The sweep must rewrite a word but the       serious   Each pair returns the corrected word of the     ``+test=aging`` and ``+test=table``. A CPU read
+DR-2   The sweep must rewrite a word but the       serious   Each pair returns the corrected word of the     ``+test=aging`` and ``+test=entries``. A CPU read
        engine receives only flags and the                    addressed bank, or both words of a double       after a pass returns the same key with hit 0, writes
        payload, and the banks have no write mask,            entry, over the read-back lane. The sweep       and read-backs of all four types are bit-exact, and
        so it cannot age or scrub.                            writes back cleared hit bits and corrected      an injected bit error is scrubbed.
                                                              errors.
-DR-3   Learns in every cycle and lookups at 81%    serious   A waiting CPU command goes first, a waiting     ``+test=starve``. Every CPU command completes within
+DR-3   Learns in every cycle and lookups at 81%    serious   A waiting CPU command goes first, a waiting     ``+test=flood``. Every CPU command completes within
        of one group starve CPU commands and                  refresh gets at least every fourth operation,   its bound, and a station sending one frame per
        refreshes.                                            and learn and sweep alternate.                  microsecond survives three passes. The maintenance
                                                                                                              model checks the bounds.
-DR-4   A reset of one domain alone breaks the      serious   Held words have no reset. Both ends of the      ``+test=core_reset`` and ``+test=fabric_reset``,
-       toggle handshake and replays or zeroes a              handshake are reset while either domain is in   each reset in five handshake phases, and the
-       command.                                              reset, the core ignores the request while the   handshake model with its failing variants.
-                                                             fabric is in reset, and the fabric answers
+DR-4   A reset of one domain alone breaks the      serious   Held words have no reset. Both ends of the      ``+test=core_reset``, ``+test=fabric_reset`` and
+       toggle handshake and replays or zeroes a              handshake are reset while either domain is in   ``+test=handshake``, each reset in five handshake
+       command.                                              reset, the core ignores the request while the   phases, and the handshake model with its failing
+                                                             fabric is in reset, and the fabric answers      variants.
                                                              ERROR while the core is in reset (Twiner-UFT
                                                              specification, section 6).
 DR-5   The first AHB transfer after a reset is     serious   ``ahb_hresetn`` is released on an ``hclk``      ``+test=fabric_reset`` writes in the first cycle
@@ -44,10 +44,11 @@ DR-5   The first AHB transfer after a reset is     serious   ``ahb_hresetn`` is 
                                                                                                              after the window.
 DR-6   Under a lookup in every cycle the init      minor     The init takes every slot for 256 cycles and    ``+test=core_reset`` with keys to one group in every
        sweep of one group never ends.                        answers lookups as a miss without a read.       cycle. The init ends and ``lrn_ready`` rises.
-DR-7   A double entry written in two commands can  minor     One command writes both banks of the pair in    ``+test=table`` with a double write racing a learn
+DR-7   A double entry written in two commands can  minor     One command writes both banks of the pair in    ``+test=learn`` with a double write racing a learn
        be split by a learn between them.                     one slot.                                       to the same bucket, and the maintenance model.
-DR-8   All-zero and all-one words decode as        minor     Check bits 0 and 1 are stored inverted, and     ``tests/uft_ecc_decode_tb.sv``. Both words report an
-       valid.                                                the init writes the encoded invalid word.       error.
+DR-8   All-zero and all-one words decode as        minor     Check bits 0 and 1 are stored inverted, and     ``tests/uft_ecc_decode_tb.sv``: both words report an
+       valid.                                                the init writes the encoded invalid word.       error. ``+test=entries`` writes both raw and checks
+                                                                                                             ``res_error`` on lookups of the bucket.
 DR-9   Macros and planned cells fill the group to  serious   The group is sized for about 3,500 um2 of       The utilization check at global placement in CI, the
        52% once layout cells are added.                      routed cells (162 x 184 um), and the SRAM       utilization of the routed group, and the clock-tree
                                                              clock pins are tapped about 50 ps early.        run record with the hold cells on SRAM inputs.

@@ -535,26 +535,45 @@ CPU read and engine write          The read returns the words as they were at it
 9 Service bounds
 ================
 
-.. note::
+The lengths of the engine's operations are listed in the following table. An
+operation starts at the edge at which the engine chooses it (S), and the
+figures hold when no lookup for the group takes a slot. Each slot that a
+lookup takes adds one cycle to the operation that needs it.
 
-   Placeholder. The cycle figures are filled in once the operation lengths of
-   the maintenance engine are known. The bounds in operations are final.
+=====================  ====================================================  ==========
+Operation              Bank slots                                            Next at
+=====================  ====================================================  ==========
+Learn, refresh         read at S+1, write at S+8 (no write if nothing        S+9 (S+7)
+                       changes)
+Sweep row step         read at S+1, the k-th changed pair written at S+7+k   S+12
+MNT_WRITE              write at S+2                                          S+3
+MNT_READ               read at S+1, data at S+7                              S+8
+MNT_READ_RAW           read at S+1, data at S+3                              S+4
+=====================  ====================================================  ==========
 
-The service bound of each requester at the engine, whenever free slots come, is
-listed in the following table.
+A sweep row step that corrected or aged words gives its event pulses one per
+cycle, and the engine chooses no new operation until they are out, which adds
+at most 8 cycles. The longest operation is therefore 20 cycles with free slots.
 
-=============  ==============================================  ===============
-Requester      Waits at most                                    Cycles
-=============  ==============================================  ===============
-CPU command    the operation in progress                        to be filled
-Refresh        three other non-CPU operations                   to be filled
-Learn          three other non-CPU operations, in turn with     to be filled
+The service bound of each requester at the engine is listed in the following
+table, in operations and in cycles with free slots.
+
+=============  ==============================================  ====================
+Requester      Waits at most                                    Cycles, free slots
+=============  ==============================================  ====================
+CPU command    the operation in progress                        20
+Refresh        three other non-CPU operations                   60, and CPU commands
+Learn          three other non-CPU operations, in turn with     60, and CPU commands
                sweep steps
-Sweep step     three other non-CPU operations, in turn with     to be filled
+Sweep step     three other non-CPU operations, in turn with     60, and CPU commands
                learns
-=============  ==============================================  ===============
+=============  ==============================================  ====================
 
 Every operation, CPU commands included, counts toward the three operations
 after which a waiting refresh goes first. A sweep row-step request that comes
 while one is waiting is merged with it. The learn buffer is free again as soon
-as the engine takes its learn.
+as the engine takes its learn. A CPU command reaches the engine 5 ``clk`` edges
+after the COMMAND write, and busy clears 4 ``hclk`` edges after the acknowledge
+toggles, each synchronizer adding one edge when its first stage misses. In the
+learn-flood run of the testbench, with 81% of the slots taken by lookups to the
+group, the longest CPU command took 50 ``clk`` cycles from the COMMAND write.
