@@ -8,7 +8,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth synth-group synth-top equiv-group equiv-group-placed equiv-top \
         model bench early early-group early-top validate function-group function-top \
-        gate-group gate-group-cases gate-case ci
+        gate-group gate-group-cases gate-case ci signoff
 
 SIGNOFF := signoff
 
@@ -163,6 +163,20 @@ gate-group-cases: $(BUILD)/uft_group/3_place.odb $(BUILD)/uft_group/3_1_global.o
 
 gate-case:
 	$(call placement_gate,$(DB),$(SDC),$(LOG))
+
+# ---------------------------------------------------------------- sign-off of every level
+
+# Rebuilds both levels to GDS and the hand-off views, then runs the sign-off
+# command on each level, the group first, and the own checks. Every step runs
+# even when an earlier one fails, and the target fails if any does.
+SIGNOFF_LEVEL_JOBS ?= 8
+
+signoff: route-group gds-group views-group route-top gds-top handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/uft_group.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(BUILD)/signoff/uft_group || status=1; \
+	$(SIGNOFF) run signoff/uft_top.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(BUILD)/signoff/uft_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- CI
 
