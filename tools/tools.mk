@@ -20,6 +20,10 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
 # ---------------------------------------------------------------- libraries
 
+# The platform of the flow scripts, where the machine does not set it.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # Slow corner, all three thresholds, RVT first: the first library read sets
 # the time unit. The SRAM views are typical only and come last.
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
