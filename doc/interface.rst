@@ -571,8 +571,8 @@ Sweep step     three other non-CPU operations, in turn with     60, and CPU comm
 
 Every operation, CPU commands included, counts toward the three operations
 after which a waiting refresh goes first. A sweep row-step request that comes
-while one is waiting is merged with it. The learn buffer is free again as soon
-as the engine takes its learn. A CPU command reaches the engine 5 ``clk`` edges
+while one is waiting is merged with it. The learn buffer is free again when the
+operation of its learn has ended. A CPU command reaches the engine 5 ``clk`` edges
 after the COMMAND write, and busy clears 4 ``hclk`` edges after the acknowledge
 toggles, each synchronizer adding one edge when its first stage misses. In the
 learn-flood run of the testbench, with 81% of the slots taken by lookups to the

@@ -12,8 +12,13 @@ module uft_tb;
   // Limits
   // ==========================================================================
 
-  // The service bound of a CPU command is not stated yet, so this one is generous.
-  localparam int CPU_SERVICE_BOUND = 2000;
+  // Clk cycles from the end of the COMMAND write to the STATUS read that shows busy clear,
+  // with 81% of the group's slots taken by lookups, so a free slot comes at least every
+  // sixth cycle. The command needs 6 cycles to reach the engine (5 edges and a missed
+  // one), 20 for the operation in progress, 8 for a table read, 5 more for each of the at
+  // most 6 slots of both operations (30), 14 for the acknowledge (5 hclk edges) and 9 for
+  // one STATUS read. The sum of 87 is rounded up to 100, twice the longest service seen.
+  localparam int CPU_SERVICE_BOUND = 100;
   localparam int INIT_CYCLES       = 256;
   localparam int INIT_SLACK        = 8;
   localparam int RESET_CLK_CYCLES  = 20;
@@ -528,6 +533,32 @@ module uft_tb;
     return key;
   endfunction
 
+  // A key of the group whose row is free in the bank (both banks of the pair for a double
+  // type). Bits set in fixed_mask are taken from fixed, the others are random.
+  function automatic key_t find_slot_key(input logic [1:0] key_type, input int group, input int bank,
+                                         input key_t fixed = '0, input key_t fixed_mask = '0);
+    key_t key;
+    logic [7:0] row;
+    int first;
+    int last;
+    first = is_double(key_type) ? bank & ~1 : bank;
+    last = is_double(key_type) ? first + 1 : bank;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      key = mask_key(key_type, (fixed & fixed_mask) | (random_bits144() & ~fixed_mask));
+      if (group_of(key_type, key) != group) begin
+        continue;
+      end
+      row = pair_row(hash_key(key_type, key), bank / 2);
+      if (word_unknown[group][first][row] || word_unknown[group][last][row] ||
+          decode(model_word[group][first][row]).data[F_VALID] || decode(model_word[group][last][row]).data[F_VALID]) begin
+        continue;
+      end
+      return key;
+    end
+    fail($sformatf("bench: no free slot for type %0d in group %0d bank %0d", key_type, group, bank));
+    return key;
+  endfunction
+
   // ==========================================================================
   // Vector cross-check of the bench's hash and code
   // ==========================================================================
@@ -1035,6 +1066,7 @@ module uft_tb;
   bit workload_running = 1'b0;
   bit workload_cpu_done = 1'b0;
   bit init_read_done = 1'b0;
+  int init_probe [GROUPS];
 
   // ==========================================================================
   // Sequences
@@ -1871,6 +1903,16 @@ module uft_tb;
       key = find_key(TYPE_MAC, -1);
       learn(key, 16'h1234);
 
+      // The last reads of every group before the reset are hits, which a lookup during the
+      // init must not see again.
+      repeat (30) @(negedge clk);
+      for (int round = 0; round < 3; round++) begin
+        foreach (init_probe[probe_group]) begin
+          lookup(pool[init_probe[probe_group]].key_type, pool[init_probe[probe_group]].key);
+        end
+      end
+      while (lookup_queue.size() > 0) @(negedge clk);
+
       core_reset_assert(offset_ns);
       check_ready_low = 1'b1;
       repeat (3) @(negedge hclk);
@@ -1891,6 +1933,14 @@ module uft_tb;
         core_reset_release();
       end
       window_end = keys_from_cycle;
+      fork
+        for (int round = 0; round < 24; round++) begin
+          repeat (10) @(negedge clk);
+          foreach (init_probe[probe_group]) begin
+            lookup(pool[init_probe[probe_group]].key_type, pool[init_probe[probe_group]].key);
+          end
+        end
+      join_none
 
       // once STATUS shows the core out of reset, a table command waits for the init
       init_read_done = 1'b0;
@@ -1903,7 +1953,9 @@ module uft_tb;
       expect_equal("STATUS after the core reset", data[ST_CORE_RESET +: 2], 2'b00);
       fork
         begin
+          service_check = 1'b0;
           check_table_read((group + 1) % GROUPS, 0, 0);
+          service_check = 1'b1;
           init_read_done = 1'b1;
         end
       join_none
@@ -1924,8 +1976,24 @@ module uft_tb;
       // the learn that waited went in after the init
       check_lookup(TYPE_MAC, key);
       ahb_check(REG_STATUS, 32'h4, 32'h7);
-      for (int index = 0; index < MAP_SIZE; index += 7) begin
+      for (int index = 0; index < MAP_SIZE; index++) begin
         check_map_read(index);
+      end
+    endtask
+
+    // the newest entry of the pool in every group that no learn or sweep changes
+    task automatic choose_init_probes();
+      foreach (init_probe[group]) begin
+        init_probe[group] = -1;
+        foreach (pool[index]) begin
+          if (pool[index].group == group && !pool[index].dynamic) begin
+            init_probe[group] = index;
+          end
+        end
+        if (init_probe[group] < 0) begin
+          fail($sformatf("bench: no static entry in group %0d for the init probes", group));
+          init_probe[group] = 0;
+        end
       end
     endtask
 
@@ -1933,10 +2001,21 @@ module uft_tb;
       int group;
       power_on();
       group = 1;
+      phase_name = "power-on map";
+      for (int index = 0; index < MAP_SIZE; index++) begin
+        check_map_read(index);
+      end
+
       phase_name = "setup";
       populate(12, 8, 4, 12, group);
       cpu_map_write(40, 3);
       cpu_map_write(3, 2);
+      for (int other = 0; other < GROUPS; other++) begin
+        if (other != group) begin
+          populate(2, 2, 0, 0, other);
+        end
+      end
+      choose_init_probes();
       check_pool();
 
       phase_name = "core reset 1";
@@ -1946,8 +2025,23 @@ module uft_tb;
       phase_name = "core reset 2";
       cpu_map_write(17, 0);
       populate(4, 4, 2, 4, 2);
+      for (int other = 0; other < GROUPS; other++) begin
+        if (other != 2) begin
+          populate(2, 2, 0, 0, other);
+        end
+      end
+      choose_init_probes();
       core_reset_in_traffic(2, 0.61, 1'b1);
       check_pool();
+
+      // every map entry takes a value other than its reset value and keeps it
+      phase_name = "map write";
+      for (int index = 0; index < MAP_SIZE; index++) begin
+        cpu_map_write(index, (index + 2) % GROUPS);
+      end
+      for (int index = 0; index < MAP_SIZE; index++) begin
+        check_map_read(index);
+      end
       $display("FIGURE cycles %0d", cycle);
     endtask
 
@@ -2157,6 +2251,118 @@ module uft_tb;
     // Run: aging and refresh
     // ----------------------------------------------------------------------
 
+    // A dynamic entry with hit 1 and one with hit 0 in every bank of every group. After the
+    // pass the young ones are refreshed in bursts of three, so every refresh queue wraps.
+    task automatic age_every_bank();
+      key_t young [GROUPS][BANKS];
+      key_t old [GROUPS][BANKS];
+      key_t source;
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          young[group][bank] = find_slot_key(TYPE_MAC, group, bank);
+          cpu_table_write(group, bank, entry_row(TYPE_MAC, young[group][bank], bank),
+                          mac_entry(young[group][bank], 16'(random32()), 1'b0, 1'b1));
+          old[group][bank] = find_slot_key(TYPE_MAC, group, bank);
+          cpu_table_write(group, bank, entry_row(TYPE_MAC, old[group][bank], bank),
+                          mac_entry(old[group][bank], 16'(random32()), 1'b0, 1'b0));
+        end
+      end
+      sweep_pass();
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          lookup(TYPE_MAC, young[group][bank]);
+          lookup(TYPE_MAC, old[group][bank]);
+        end
+      end
+      wait_lookups();
+
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int first = 0; first < BANKS; first += 3) begin
+          for (int bank = first; bank < first + 3 && bank < BANKS; bank++) begin
+            source = young[group][bank];
+            source[MAC_SOURCE_BIT] = 1'b1;
+            lookup(TYPE_MAC, source);
+          end
+          settle(60);
+        end
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          lookup(TYPE_MAC, young[group][bank]);
+        end
+      end
+      wait_lookups();
+    endtask
+
+    // A MAC key of the group whose candidate rows are all at least the given row.
+    task automatic find_high_key(input int group, input int lowest_row, output key_t key);
+      hash_t hash;
+      bit low;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        key = find_key(TYPE_MAC, group);
+        hash = hash_key(TYPE_MAC, key);
+        low = 1'b0;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          low |= pair_row(hash, pair) < lowest_row;
+        end
+        if (!low) begin
+          return;
+        end
+      end
+      fail($sformatf("bench: no MAC key in group %0d with every row at %0d or above", group, lowest_row));
+    endtask
+
+    // A SWEEP that meets a running pass, fast or at the age interval, starts nothing.
+    task automatic sweep_over_pass();
+      logic [31:0] previous;
+      logic [31:0] value;
+      longint started;
+      key_t late [GROUPS];
+
+      cpu_counter_read(CNT_SWEEP_PASSES, previous);
+      fork
+        sweep_pass();
+        begin
+          repeat (1000) @(negedge clk);
+          cpu_sweep();
+        end
+      join
+      repeat (3500) @(negedge clk);
+      cpu_counter_read(CNT_SWEEP_PASSES, value);
+      expect_equal("passes after a SWEEP during a fast pass", value - previous, GROUPS);
+
+      // Entries learned now are only aged once more, and their rows lie beyond the part of
+      // the next pass that runs before AGE_CONFIG 0 lands.
+      foreach (late[group]) begin
+        find_high_key(group, 64, late[group]);
+        learn(late[group], 16'h0F00 + group);
+      end
+      settle(60);
+      previous = value;
+      cpu_age_config(24);
+      started = cycle;
+      repeat (500) @(negedge clk);
+      cpu_sweep();
+      repeat (3500) @(negedge clk);
+      cpu_counter_read(CNT_SWEEP_PASSES, value);
+      expect_equal("passes after a SWEEP during a pass at the age interval", value, previous);
+      do begin
+        repeat (400) @(negedge clk);
+        cpu_counter_read(CNT_SWEEP_PASSES, value);
+      end while (value - previous < GROUPS && cycle - started < 12000);
+      cpu_age_config(0);
+      $display("pass at age interval 24 ended within %0d cycles", cycle - started);
+      expect_equal("passes at the age interval", value - previous, GROUPS);
+      if (cycle - started < (ROWS - 4) * 24) begin
+        fail($sformatf("pass at age interval 24 ended after %0d cycles, below %0d", cycle - started, (ROWS - 4) * 24));
+      end
+      model_sweep_pass();
+      foreach (late[group]) begin
+        lookup(TYPE_MAC, late[group]);
+      end
+      wait_lookups();
+    endtask
+
     task automatic run_aging();
       key_t refreshed;
       key_t unrefreshed;
@@ -2170,6 +2376,10 @@ module uft_tb;
       phase_name = "setup";
       populate(6, 4, 2, 0);
       cpu_counter_clear();
+
+      phase_name = "every bank";
+      age_every_bank();
+      check_counters("after aging every bank");
 
       // refresh learns keep an entry alive, without them it ends after two passes
       phase_name = "refresh learns";
@@ -2243,6 +2453,9 @@ module uft_tb;
       end
       check_counters("after a full refresh queue");
 
+      phase_name = "sweep over a pass";
+      sweep_over_pass();
+
       // AGE_CONFIG runs passes one after another until it is set to 0
       phase_name = "age interval";
       learn(find_key(TYPE_MAC, 0), 16'h0E0E, 1'b0);
@@ -2266,6 +2479,84 @@ module uft_tb;
     // ----------------------------------------------------------------------
     // Run: entries and ECC
     // ----------------------------------------------------------------------
+
+    // A double entry hits only with half 0 in the even bank and half 1 in the odd one.
+    task automatic check_double_halves();
+      key_t key;
+      logic [1:0] kind;
+      logic [7:0] row;
+      int index;
+      data_t first;
+      data_t second;
+      for (int group = 0; group < GROUPS; group++) begin
+        new_result(index);
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          kind = pair % 2 ? TYPE_EXACT : TYPE_IPV6;
+          key = find_slot_key(kind, group, 2 * pair);
+          row = entry_row(kind, key, 2 * pair);
+          first = double_first(kind, key, 1'b1, 1'b0);
+          second = double_second(kind, key, index[9:0], 1'b1, 1'b0);
+          second[F_HALF] = 1'b0;
+          cpu_table_write(group, 2 * pair, row, first, 1'b1, second);
+          check_lookup(kind, key);
+          first[F_HALF] = 1'b1;
+          second[F_HALF] = 1'b1;
+          cpu_table_write(group, 2 * pair, row, first, 1'b1, second);
+          check_lookup(kind, key);
+          first[F_HALF] = 1'b0;
+          cpu_table_write(group, 2 * pair, row, first, 1'b1, second);
+          check_lookup(kind, key);
+          add_pool(kind, key, 1'b0, 1'b1, index[15:0], group, 2 * pair);
+        end
+      end
+    endtask
+
+    // Three MAC keys in every bank hold each key bit as 0 and as 1, and so do their
+    // destinations. Two IPv4 entries in every bank do the same for the result index.
+    task automatic fill_every_bank();
+      key_t mac_key [3];
+      key_t ipv4_key [2];
+      key_t low_byte;
+      logic [15:0] dest [3];
+      logic [9:0] index [2];
+      int first_pool;
+      first_pool = pool.size();
+      low_byte = key_t'(8'hFF);
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          dest[0] = 16'(random32());
+          dest[1] = ~dest[0];
+          dest[2] = 16'(random32());
+          for (int count = 0; count < 3; count++) begin
+            case (count)
+              0:       mac_key[0] = find_slot_key(TYPE_MAC, group, bank);
+              1:       mac_key[1] = find_slot_key(TYPE_MAC, group, bank, ~mac_key[0], ~low_byte);
+              default: mac_key[2] = find_slot_key(TYPE_MAC, group, bank, ~mac_key[0], low_byte);
+            endcase
+            cpu_table_write(group, bank, entry_row(TYPE_MAC, mac_key[count], bank),
+                            mac_entry(mac_key[count], dest[count], count < 2, count > 0));
+            add_pool(TYPE_MAC, mac_key[count], 1'b0, count < 2, dest[count], group, bank);
+          end
+
+          index[0] = 10'(random32());
+          index[1] = ~index[0];
+          for (int count = 0; count < 2; count++) begin
+            ipv4_key[count] = count == 0 ? find_slot_key(TYPE_IPV4, group, bank)
+                                         : find_slot_key(TYPE_IPV4, group, bank, ~ipv4_key[0], ~low_byte);
+            if (!result_known[index[count]]) begin
+              cpu_result_write(index[count], {random32(), random32()});
+            end
+            cpu_table_write(group, bank, entry_row(TYPE_IPV4, ipv4_key[count], bank),
+                            ipv4_entry(ipv4_key[count], index[count], count == 0, 1'b0));
+            add_pool(TYPE_IPV4, ipv4_key[count], 1'b0, count == 0, '0, group, bank);
+          end
+        end
+      end
+      for (int entry = first_pool; entry < pool.size(); entry++) begin
+        lookup(pool[entry].key_type, pool[entry].key);
+      end
+      wait_lookups();
+    endtask
 
     task automatic run_entries();
       key_t key;
@@ -2303,6 +2594,12 @@ module uft_tb;
           check_lookup(kind, key);
         end
       end
+
+      phase_name = "double halves";
+      check_double_halves();
+
+      phase_name = "every bank";
+      fill_every_bank();
 
       // one upset is scrubbed, so a later one in the same word is still corrected
       phase_name = "scrub";
@@ -2501,6 +2798,49 @@ module uft_tb;
       $display("race offset %0d: learn %s", offset, pick(added == 1, "added before the write", "found the bucket full"));
     endtask
 
+    // Lookups to the group hold a refresh at its read while a learn and then a table read
+    // arrive, so the engine chooses the read with the learn still waiting.
+    task automatic read_beside_learn(input int group);
+      key_t station;
+      key_t newcomer;
+      key_t source;
+      int placed_group;
+      int bank;
+      logic [7:0] row;
+      logic [255:0] rdata;
+      logic [31:0] status;
+      longint started;
+
+      station = find_key(TYPE_MAC, group);
+      place_entry(TYPE_MAC, station, 1'b0, 1'b0, 16'h5100 + group, placed_group, bank);
+      row = entry_row(TYPE_MAC, station, bank);
+      newcomer = find_key(TYPE_MAC, group);
+      traffic_to_group(group);
+      repeat (10) @(negedge clk);
+      source = station;
+      source[MAC_SOURCE_BIT] = 1'b1;
+      lookup(TYPE_MAC, source);
+      repeat (30) @(negedge clk);
+      learn(newcomer, 16'h5200 + group);
+      repeat (30) @(negedge clk);
+      command_start(CMD_TABLE_READ, 1'b0, table_address(group, bank, row), '0, 0);
+      started = command_started;
+      repeat (40) @(negedge clk);
+      traffic_stop();
+      service_check = 1'b0;
+      command_wait(started, status);
+      service_check = 1'b1;
+      for (int word_index = 0; word_index < 4; word_index++) begin
+        ahb_read(REG_RDATA + 16'(4 * word_index), rdata[32 * word_index +: 32]);
+      end
+      model_drain_refresh();
+      expect_equal($sformatf("TABLE_READ g%0d b%0d r%02h behind a refresh, beside a learn", group, bank, row),
+                   rdata[127:0], read_back_form(model_word[group][bank][row]));
+      settle(60);
+      check_lookup(TYPE_MAC, station);
+      check_lookup(TYPE_MAC, newcomer);
+    endtask
+
     task automatic run_learn();
       key_t key;
       key_t other;
@@ -2578,6 +2918,12 @@ module uft_tb;
         check_lookup(TYPE_IPV4, key);
       end
 
+      phase_name = "read beside a learn";
+      for (int group_index = 0; group_index < GROUPS; group_index++) begin
+        read_beside_learn(group_index);
+      end
+      check_counters("after reads beside learns");
+
       // a CPU double write against a learn to the same bucket
       for (int offset = 12; offset <= 27; offset += 3) begin
         race_trial(offset);
@@ -2605,6 +2951,8 @@ module uft_tb;
       int map_entry;
       hash_t hash;
       longint started;
+      int walk [$];
+      int walk_base [4] = '{10'h000, 10'h155, 10'h2AA, 10'h3FF};
 
       power_on();
 
@@ -2706,6 +3054,31 @@ module uft_tb;
         check_result_read(index);
       end
       traffic_stop();
+
+      // Every index bit flipped from four bases, all written before any is read back, then
+      // read again through IPv4 hits.
+      phase_name = "result index bits";
+      walk.delete();
+      foreach (walk_base[base]) begin
+        for (int flip = -1; flip < 10; flip++) begin
+          index = flip < 0 ? walk_base[base] : walk_base[base] ^ (1 << flip);
+          if (!(index inside {walk})) begin
+            walk.push_back(index);
+          end
+        end
+      end
+      foreach (walk[entry]) begin
+        cpu_result_write(walk[entry], {random32(), 22'(random32()), walk[entry][9:0]});
+      end
+      foreach (walk[entry]) begin
+        check_result_read(walk[entry]);
+      end
+      foreach (walk[entry]) begin
+        key = find_key(TYPE_IPV4, entry % GROUPS);
+        place_entry(TYPE_IPV4, key, 1'b1, 1'b0, walk[entry][15:0], group, bank);
+        lookup(TYPE_IPV4, key);
+      end
+      wait_lookups();
 
       // map change under traffic: copy, switch, then remove from the old group
       phase_name = "map change";
