@@ -195,7 +195,7 @@ The command handshake lets only one CPU command be outstanding. A sweep row
 step is requested every ``cfg_age_interval`` cycles, and a request that comes
 while one is still waiting is merged with it, so requests never pile up and a
 slow engine only stretches the pass. The learn buffer holds one learn and is
-free again as soon as the engine takes it.
+free again when the operation of that learn has ended.
 
 The resulting service bounds are counted in operations and hold whenever free
 slots come. A CPU command waits at most for the operation in progress. A
@@ -381,7 +381,8 @@ Writing the models needed these decisions, which the RTL must follow:
 * Every operation, CPU commands included, counts toward the three operations
   after which a waiting refresh goes first.
 * A sweep request that finds one waiting is merged with it.
-* The learn buffer is free as soon as the engine takes the learn.
+* The learn buffer is free once the operation of its learn has ended. The
+  model frees it when the engine takes the learn, which admits more orders.
 * A CPU write by address is counted as the software's own act, so an entry that
   it overwrites is not a lost entry. The single-slot double write closes the
   window inside one command, but a learn can still land between a software read
