@@ -109,7 +109,7 @@ bench:
 	exit $$status
 
 # The function checks of CI, each level in a folder of its own.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS    ?= 8
 
 function-group:

@@ -60,3 +60,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location during placement"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the group's reset arrives synchronized from the top, so it has no test bypass; the pin keeps the partition's scan interface the same as the top's"
