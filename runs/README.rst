@@ -1,0 +1,28 @@
+..
+   ----------------------------------------------------------------------------
+   README.rst : table of the implementation runs
+   ----------------------------------------------------------------------------
+
+==================
+Twiner-UFT runs
+==================
+
+Each run that decided something has a record in this folder. The runs are
+listed in the following table. Setup figures are at SS, hold at FF, both in
+ps; stages before the clock tree use ideal clocks and estimated wires.
+Overflow is the global router's, and DRC counts the router's violations.
+
+=====  =============  ======================  ========  =======  =======  ========  =====  ===========
+Run    Level          Stage reached           WNS       TNS      Hold     Overflow  DRC    Area (um2)
+=====  =============  ======================  ========  =======  =======  ========  =====  ===========
+R01    both           synthesis               (a)       (a)      (a)      (a)       (a)    13,832 (b)
+R02    ``uft_group``  detailed placement      -52.6     -1,888   -6.9     0         (a)    14,898
+R02    ``uft_top``    detailed placement      -433.6    -7,574   -6.9     (c)       (a)    130,758
+R03    ``uft_group``  detailed placement      +33.7     0        -9.2     0         (a)    14,784
+R03    ``uft_top``    detailed placement      +21.2     0        -6.5     (c)       (a)    130,758
+R04    ``uft_group``  routed, sign-off        +50.1     0        +10.8    0         0      15,276
+=====  =============  ======================  ========  =======  =======  ========  =====  ===========
+
+(a) Not measured at that stage. (b) The group's cell and macro area; the
+top's is 4,313 um2 without the groups. (c) The top's placement-time global
+route left 7% of the die above capacity near the south strip, up to 151%.
