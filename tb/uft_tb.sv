@@ -2363,6 +2363,48 @@ module uft_tb;
       wait_lookups();
     endtask
 
+    // Each refresh follows an engine read that met an uncorrectable word in the same bank.
+    // The refresh must still set the hit bit, since its own read found a good entry.
+    task automatic refresh_after_error(input int group);
+      key_t key;
+      key_t fixed;
+      key_t source;
+      logic [7:0] row;
+      logic [7:0] fixed_row;
+      logic [7:0] error_row;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        key = find_slot_key(TYPE_MAC, group, bank);
+        row = entry_row(TYPE_MAC, key, bank);
+        cpu_table_write(group, bank, row, mac_entry(key, 16'(random32()), 1'b0, 1'b0));
+        fixed = find_slot_key(TYPE_MAC, group, bank);
+        fixed_row = entry_row(TYPE_MAC, fixed, bank);
+        cpu_table_write(group, bank, fixed_row, mac_entry(fixed, 16'(random32()), 1'b1, 1'b0));
+        error_row = row;
+        for (int step = 1; step < ROWS; step++) begin
+          error_row = row + step;
+          if (error_row != fixed_row && !word_unknown[group][bank][error_row] &&
+              model_word[group][bank][error_row] == invalid_word()) begin
+            break;
+          end
+        end
+        cpu_raw_write(group, bank, error_row, '0);
+        check_table_read(group, bank, error_row);
+
+        // only the dynamic entry is refreshed
+        source = key;
+        source[MAC_SOURCE_BIT] = 1'b1;
+        lookup(TYPE_MAC, source);
+        source = fixed;
+        source[MAC_SOURCE_BIT] = 1'b1;
+        lookup(TYPE_MAC, source);
+        settle(60);
+        check_lookup(TYPE_MAC, key);
+        check_table_read(group, bank, row);
+        check_raw_read(group, bank, fixed_row);
+        cpu_raw_write(group, bank, error_row, invalid_word());
+      end
+    endtask
+
     task automatic run_aging();
       key_t refreshed;
       key_t unrefreshed;
@@ -2427,6 +2469,10 @@ module uft_tb;
       check_lookup(TYPE_MAC, source);
       settle(80);
       check_counters("after a source refresh");
+
+      phase_name = "refresh after an error";
+      refresh_after_error(1);
+      check_counters("after refreshes behind uncorrectable reads");
 
       // the refresh queue holds four while lookups keep the engine busy
       phase_name = "refresh queue";
@@ -2558,6 +2604,59 @@ module uft_tb;
       wait_lookups();
     endtask
 
+    // A row is free in a pair when both banks hold a known, correctable invalid word.
+    function automatic bit pair_free(input int group, input int pair, input int row);
+      decoded_t word;
+      for (int bank = 2 * pair; bank < 2 * pair + 2; bank++) begin
+        word = decode(model_word[group][bank][row]);
+        if (word_unknown[group][bank][row] || word.uncorrectable || word.data[F_VALID]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Every data and check bit is flipped once in every bank of the group, read back corrected
+    // a pair at a time, and then scrubbed by one pass that corrects eight words in most rows.
+    // The words are invalid entries with random data bits, the flipped one set.
+    task automatic correct_every_bit(input int group);
+      int rows [PAIRS][$];
+      data_t data;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        for (int row = 0; row < ROWS && rows[pair].size() < 128; row++) begin
+          if (pair_free(group, pair, row)) begin
+            rows[pair].push_back(row);
+          end
+        end
+        if (rows[pair].size() < 128) begin
+          fail($sformatf("bench: %0d free rows in pair %0d of group %0d, 128 needed", rows[pair].size(), pair, group));
+          return;
+        end
+      end
+
+      for (int position = 0; position < 128; position++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          data = data_t'({random32(), random32(), random32(), random32()});
+          data[F_VALID] = 1'b0;
+          if (position > F_VALID && position < 120) begin
+            data[position] = 1'b1;
+          end
+          cpu_raw_write(group, bank, rows[bank / 2][position], encode(data) ^ (word_t'(1) << position));
+        end
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          check_table_read(group, 2 * pair, rows[pair][position], 1'b1);
+        end
+      end
+
+      sweep_pass();
+      check_counters("after scrubbing every bit");
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int position = bank; position < 128; position += 29) begin
+          check_raw_read(group, bank, rows[bank / 2][position]);
+        end
+      end
+    endtask
+
     task automatic run_entries();
       key_t key;
       int group;
@@ -2668,6 +2767,9 @@ module uft_tb;
         fail($sformatf("irq is %b after COUNTER_CLEAR", irq));
       end
       ahb_write(REG_IRQ_ENABLE, 32'h0);
+
+      phase_name = "every bit";
+      correct_every_bit(0);
       check_pool();
       $display("FIGURE cycles %0d", cycle);
     endtask
