@@ -1,11 +1,14 @@
 # ----------------------------------------------------------------------------
-# layout.mk : floorplan, pins, grid, scan and placement rules
+# layout.mk : layout stages, views and hand-off rules
 # ----------------------------------------------------------------------------
 
-THREADS  ?= 4
-BUILD    ?= build
-PYTHON   ?= python3
-OPENROAD ?= openroad
+THREADS      ?= 4
+BUILD        ?= build
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+# Steps that one place-and-route tool adds to the common command set live
+# with its make include, in the folder that this names.
+LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks)
 
 LAYOUT_CORNERS := SS TT FF
 LAYOUT_PNR      = $(if $(PNR),$(PNR),$(error PNR is not set, tools/tools.mk names the place-and-route tool))
@@ -31,8 +34,9 @@ define layout_level
 $(1)_DIR      := $(BUILD)/$(1)
 $(1)_SETTINGS := flow/settings/$(1).tcl
 $(1)_ENV      := SETTINGS=$$($(1)_SETTINGS) BUILD_ROOT=$(BUILD) BUILD_DIR=$$($(1)_DIR) \
-                 THREADS=$(THREADS) SDC_FILE=constraints/$(1)_func.sdc
-$(1)_COMMON   := flow/load.tcl flow/layout_settings.py $$($(1)_SETTINGS) $(3) $(4)
+                 THREADS=$(THREADS) SDC_FILE=constraints/$(1)_func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+$(1)_COMMON   := flow/load.tcl flow/layout_settings.py $$($(1)_SETTINGS) $(3) $(4) \
+                 $$(if $(LAYOUT_HOOKS),$$(wildcard $(LAYOUT_HOOKS)/*.tcl))
 
 $$($(1)_DIR)/floorplan_plan.stamp: flow/floorplan.py $$($(1)_COMMON) layout-force
 	$$(layout_stamp)
@@ -88,6 +92,49 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	  || { tail -n 20 $$($(1)_DIR)/3_3_place.log; exit 1; }
 $$($(1)_DIR)/3_place.def $$($(1)_DIR)/3_place.v: $$($(1)_DIR)/3_place.odb
 
+$$($(1)_DIR)/4_cts.stamp: flow/cts.tcl flow/reports.tcl $$($(1)_DIR)/3_place.odb $$($(1)_COMMON) layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/3_place.odb $(LAYOUT_PNR) -exit flow/cts.tcl > $$($(1)_DIR)/4_cts.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/4_cts.log; exit 1; }
+
+$$($(1)_DIR)/5_route.stamp: flow/route.tcl flow/port_buffers.tcl flow/reports.tcl $$($(1)_DIR)/4_cts.odb $$($(1)_COMMON) layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/4_cts.odb $(LAYOUT_PNR) -exit flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/5_route.log; exit 1; }
+
+$$($(1)_DIR)/6_final.stamp: flow/final.tcl flow/reports.tcl $$($(1)_DIR)/5_route.odb $$($(1)_COMMON) layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb $(LAYOUT_PNR) -exit flow/final.tcl > $$($(1)_DIR)/6_final.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/6_final.log; exit 1; }
+$$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb
+$$(foreach corner,$(LAYOUT_CORNERS),$$($(1)_DIR)/6_final_$$(corner).spef): $$($(1)_DIR)/6_final.odb
+
+$$($(1)_DIR)/6_final_gds.stamp: flow/gds_merge.py $$($(1)_DIR)/6_final.def $(4) layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final_gds.stamp
+	$(PYTHON) flow/gds_merge.py --def $$($(1)_DIR)/6_final.def --lyt $(LAYOUT_LYT) \
+	  $$(addprefix --lef ,$(LAYOUT_LEFS) $$($(1)_LEFS)) $$(addprefix --gds ,$$($(1)_GDS) $(LAYOUT_CELL_GDS)) \
+	  --allow-empty '$(LAYOUT_EMPTY_CELLS)' --output $$@ > $$($(1)_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/6_final_gds.log; exit 1; }
+	@tail -n 1 $$($(1)_DIR)/6_final_gds.log
+
+# Views of one corner each, one session a corner.
+$$($(1)_DIR)/views.stamp: flow/views.tcl $$($(1)_DIR)/6_final.odb $$($(1)_COMMON) layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/views.stamp
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/6_final.odb CORNER=$$* \
+	  $(LAYOUT_PNR) -exit flow/views.tcl > $$($(1)_DIR)/7_views_$$*.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/7_views_$$*.log; exit 1; }
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_SS.lib
+
+$$($(1)_DIR)/reports/6_final.png: flow/picture.tcl $$($(1)_DIR)/6_final.def
+	env SETTINGS=$$($(1)_SETTINGS) BUILD_ROOT=$(BUILD) DEF_FILE=$$($(1)_DIR)/6_final.def IMAGE_FILE=$$@ \
+	  HIDDEN="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $$($(1)_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/picture.log; exit 1; }
+
 $$($(1)_DIR)/reports/3_place.png: flow/picture.tcl $$($(1)_DIR)/3_place.def
 	env SETTINGS=$$($(1)_SETTINGS) BUILD_ROOT=$(BUILD) DEF_FILE=$$($(1)_DIR)/3_place.def IMAGE_FILE=$$@ \
 	  HIDDEN="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $$($(1)_DIR)/picture.log 2>&1 \
@@ -99,6 +146,21 @@ $$($(1)_DIR)/reports/2_floorplan.png: flow/picture.tcl $$($(1)_DIR)/2_floorplan.
 
 endef
 
+# ---------------------------------------------------------------- GDS
+
+ASAP7_DIR          := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LYT         := $(ASAP7_DIR)/KLayout/asap7.lyt
+LAYOUT_LEFS        := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+LAYOUT_CELL_GDS    := $(foreach flavour,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The kit's SRAMs ship no layout and stay black boxes.
+LAYOUT_EMPTY_CELLS := ^fakeram_
+
+uft_group_LEFS := $(ASAP7_DIR)/lef/fakeram_256x128.lef
+uft_group_GDS  :=
+uft_top_LEFS   := $(ASAP7_DIR)/lef/fakeram_256x64.lef $(BUILD)/uft_group/uft_group.lef
+uft_top_GDS    := $(BUILD)/uft_group/6_final.gds
+
 # ---------------------------------------------------------------- partition
 
 GROUP_NETLIST ?= $(BUILD)/uft_group/synth.v
@@ -108,33 +170,69 @@ $(eval $(call layout_level,uft_group,$(GROUP_NETLIST),$(GROUP_SDC),))
 
 GROUP_VIEWS := $(BUILD)/uft_group/uft_group.lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/uft_group/uft_group_$(corner).lib)
 
-$(BUILD)/uft_group/abstract.stamp: flow/abstract.tcl $(BUILD)/uft_group/3_place.odb $(uft_group_COMMON) layout-force
-	$(layout_stamp)
-$(BUILD)/uft_group/uft_group_%.lib: $(BUILD)/uft_group/abstract.stamp
-	env $(uft_group_ENV) INPUT_DB=$(BUILD)/uft_group/3_place.odb CORNER=$* \
-	  $(LAYOUT_PNR) -exit flow/abstract.tcl > $(BUILD)/uft_group/4_abstract_$*.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/uft_group/4_abstract_$*.log; exit 1; }
-$(BUILD)/uft_group/uft_group.lef: $(BUILD)/uft_group/uft_group_SS.lib
-
 # ---------------------------------------------------------------- top
 
 TOP_NETLIST ?= $(BUILD)/uft_top/synth.v
 TOP_SDC     := constraints/uft_top_func.sdc constraints/uft_top_crossings.sdc constraints/uft_ocv.sdc
 
-$(eval $(call layout_level,uft_top,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_VIEWS)))
+$(eval $(call layout_level,uft_top,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_VIEWS) $(BUILD)/uft_group/6_final.gds))
+
+TOP_VIEWS := $(BUILD)/uft_top/uft_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/uft_top/uft_top_$(corner).lib)
+
+# ---------------------------------------------------------------- bumps
+
+# The top's supply sources in its sign-off configuration must be the bumps
+# that its routed grid gives, and are written out anew here to be compared.
+$(BUILD)/uft_top/bumps.toml: flow/bumps.py flow/settings/uft_top.tcl $(BUILD)/uft_top/6_final.def signoff/uft_top.toml
+	BUILD_ROOT=$(BUILD) $(PYTHON) flow/bumps.py --settings flow/settings/uft_top.tcl \
+	  --def $(BUILD)/uft_top/6_final.def --output $@ --check signoff/uft_top.toml
+
+# ---------------------------------------------------------------- hand-off
+
+HANDOFF := $(BUILD)/handoff
+
+# $(1) level
+define handoff_level
+HANDOFF_$(1) := $$(foreach kind,6_final.gds 6_final.v 6_final.sdc,$(BUILD)/$(1)/$$(kind)) $(BUILD)/$(1)/$(1).lef \
+                $$(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/$(1)/$(1)_$$(corner).lib $(BUILD)/$(1)/6_final_$$(corner).spef)
+
+$(HANDOFF)/$(1).stamp: $$(HANDOFF_$(1)) layout-force
+	$$(layout_stamp)
+$(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(1).stamp
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $$(HANDOFF_$(1)) $(HANDOFF)/$(1)/
+	cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$(HANDOFF_$(1))) > manifest.txt
+endef
+
+$(eval $(call handoff_level,uft_group))
+$(eval $(call handoff_level,uft_top))
 
 # ---------------------------------------------------------------- targets
 
-.PHONY: floorplan-group place-group abstract-group floorplan-top place-top pictures
+.PHONY: floorplan-group place-group cts-group route-group gds-group views-group abstract-group
+.PHONY: floorplan-top place-top cts-top route-top gds-top views-top check-bumps
+.PHONY: handoff handoff-group handoff-top pictures
 .PHONY: check-floorplan check-floorplan-group check-floorplan-top check-floorplan-cases
 
 floorplan-group: $(BUILD)/uft_group/2_floorplan.odb
 place-group:     $(BUILD)/uft_group/3_place.odb
-abstract-group:  $(GROUP_VIEWS)
+cts-group:       $(BUILD)/uft_group/4_cts.odb
+route-group:     $(BUILD)/uft_group/6_final.odb
+gds-group:       $(BUILD)/uft_group/6_final.gds $(BUILD)/uft_group/reports/6_final.png
+views-group:     $(GROUP_VIEWS)
+abstract-group:  views-group
 floorplan-top:   $(BUILD)/uft_top/2_floorplan.odb
 place-top:       $(BUILD)/uft_top/3_place.odb
+cts-top:         $(BUILD)/uft_top/4_cts.odb
+route-top:       $(BUILD)/uft_top/6_final.odb
+gds-top:         $(BUILD)/uft_top/6_final.gds $(BUILD)/uft_top/reports/6_final.png
+views-top:       $(TOP_VIEWS)
+check-bumps:     $(BUILD)/uft_top/bumps.toml
+handoff-group:   $(HANDOFF)/uft_group/manifest.txt
+handoff-top:     $(HANDOFF)/uft_top/manifest.txt
+handoff:         handoff-group handoff-top
 
-pictures: $(foreach level,uft_group uft_top,$(BUILD)/$(level)/reports/2_floorplan.png $(BUILD)/$(level)/reports/3_place.png)
+pictures: $(foreach level,uft_group uft_top,$(foreach stage,2_floorplan 3_place 6_final,$(BUILD)/$(level)/reports/$(stage).png))
 
 check-floorplan: check-floorplan-group check-floorplan-top check-floorplan-cases
 

@@ -7,6 +7,11 @@ source $::env(SETTINGS)
 set build_dir $::env(BUILD_DIR)
 set flow_dir  [file dirname [info script]]
 set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners   [list $corner]
+if {[info exists ::repair_corners] && $::repair_corners} {
+  set corners $REPAIR_CORNERS
+  set corner  [lindex $corners 0]
+}
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------- libraries
@@ -19,19 +24,27 @@ foreach lef [concat $MACRO_LEFS [expr {[info exists BLOCK_LEFS] ? $BLOCK_LEFS : 
   read_lef $lef
 }
 
-foreach flavour $VT_FLAVOURS {
-  set vt [dict get $vt_names $flavour]
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib*]]
-    read_liberty [lindex $found 0]
+# One session may hold several corners for repair. The SRAMs have a typical
+# view only, which serves every corner.
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach lib_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach flavour $VT_FLAVOURS {
+    set vt [dict get $vt_names $flavour]
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      set found [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${family}_${vt}_${lib_corner}_nldm_2*.lib*]]
+      read_liberty {*}$scope [lindex $found 0]
+    }
   }
-}
-foreach lib $MACRO_LIBS {
-  read_liberty $lib
-}
-if {[info exists BLOCK_LIBS]} {
-  foreach lib $BLOCK_LIBS {
-    read_liberty [string map [list @CORNER@ $corner] $lib]
+  foreach lib $MACRO_LIBS {
+    read_liberty {*}$scope $lib
+  }
+  if {[info exists BLOCK_LIBS]} {
+    foreach lib $BLOCK_LIBS {
+      read_liberty {*}$scope [string map [list @CORNER@ $lib_corner] $lib]
+    }
   }
 }
 
@@ -47,6 +60,9 @@ if {[info exists ::env(SDC_FILE)]} {
   read_sdc $::env(SDC_FILE)
 }
 source $PLATFORM_DIR/setRC.tcl
+if {[info exists CTS_WIRE_LAYER]} {
+  set_wire_rc -clock -layer $CTS_WIRE_LAYER
+}
 if {[info exists EXTRA_LAYER_RC]} {
   foreach {layer resistance} $EXTRA_LAYER_RC {
     set_layer_rc -layer $layer -resistance $resistance
@@ -67,6 +83,31 @@ proc is_synchronizer {name} {
     }
   }
   return 0
+}
+
+# Steps of one place-and-route tool beyond the common command set are kept
+# with its make include, and are sourced at named points when LAYOUT_HOOKS
+# names their folder.
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+    return
+  }
+  set path [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  if {[file exists $path]} {
+    uplevel #0 [list source $path]
+  }
+}
+
+# Ports held by case analysis are left out of repair_design, so the scan
+# enable tree kept edges of 350 ps. The holds are lifted for the repair.
+proc repair_limits {} {
+  foreach {port value} $::CASE_HOLDS {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::SLEW_MARGIN -cap_margin $::CAP_MARGIN
+  foreach {port value} $::CASE_HOLDS {
+    set_case_analysis $value [get_ports $port]
+  }
 }
 
 proc save_stage {name} {

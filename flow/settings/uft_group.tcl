@@ -28,7 +28,11 @@ set TAP_DISTANCE_UM      25
 set TAP_ROW_MIN_UM       14.0
 
 # ---------------------------------------------------------------- pins
-set PIN_PLAN             {south req_ rsp_ mnt_ cfg_ clk rst_n scan_en test_mode scan_in scan_out}
+# clk and rst_n stand between the learn and command pins, 59 um from the
+# west corner. At the east corner the synchronous reset missed its 364 ps
+# by 26 ps and the clock tree was 420 ps deep. Here the reset paths meet
+# timing and the tree is 340 ps deep.
+set PIN_PLAN             {south req_ rsp_ mnt_learn_ clk rst_n mnt_ cfg_ scan_en test_mode scan_in scan_out}
 set PIN_LAYERS_V         {M5 M3}
 set PIN_LAYERS_H         {M4 M6}
 set PIN_PITCH_UM         spread
@@ -62,6 +66,48 @@ set SCAN_ENABLE_BUFFER   BUFx4_ASAP7_75t_R
 set SPARE_NEAR           u_hit_select
 set SPARE_TIE            TIELOx1_ASAP7_75t_R
 set SPARE_CELLS          {NAND2x1 8 NOR2x1 8 INVx1 8 AO22x1 4 OAI21x1 4}
+
+# ---------------------------------------------------------------- clock tree
+set CTS_WIRE_LAYER       M5
+set CTS_BUFFERS          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_R
+set CTS_CLUSTER_SIZE     24
+set CTS_CLUSTER_DIAMETER 40
+set CTS_NDR              half
+set SRAM_MASTERS         fakeram_256x128
+set SRAM_CLOCK_PIN       clk
+# The plan's lead of 50 ps was tried: at 30 ps the write paths into the
+# macros lost 30 ps at the slow corner (WNS -39 ps, TNS -5,990 ps) for 6
+# fewer hold cells. At 10 ps they keep their slack and the macros' 50 ps
+# hold still needs few delay cells.
+set SRAM_CLOCK_LEAD      10
+set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_R
+set SRAM_BUFFER_PS       20
+set SRAM_TAP_PS_PER_UM   0.2
+set SRAM_TAP_TRIES       10
+
+# ---------------------------------------------------------------- repair
+# The typical corner is repaired too, because sign-off found input hold
+# 0.8 ps short there with the slow and fast corners alone.
+set REPAIR_CORNERS       {SS TT FF}
+set SETUP_MARGIN         10
+set HOLD_MARGIN          15
+set SLEW_MARGIN          10
+set CAP_MARGIN           10
+set CASE_HOLDS           {scan_en 0 test_mode 0}
+set PORT_BUFFER          BUFx4f_ASAP7_75t_SL
+set PORT_BUFFER_SKIP     {clk hclk scan_en test_mode}
+
+# ---------------------------------------------------------------- routing
+# A quarter of each layer is held back in global routing. M6 over the banks
+# holds most of what overflows that share, all within its real tracks, and
+# detailed routing ends without a marker, so no layer is held back more.
+set CLOCK_LAYERS         M4-M6
+set ROUTE_ADJUSTMENTS    {M2-M6 0.25}
+set ROUTE_OVERFLOW       0
+set ROUTE_END_ITERATION  64
+set FILL_CELLS           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+set SPEF_CORNERS         {SS TT FF}
 
 # ---------------------------------------------------------------- pictures
 set PICTURE_WIDTH        1600

@@ -19,8 +19,10 @@ set GROUP_CHANNEL_UM     10.0
 set WEST_COLUMN_UM       25.0
 # The result banks block M1 to M4 for 42 um of the strip height. At 50 um
 # the wires into the groups' south pins above them overflowed global
-# routing fourfold, and at 58 um they fit.
-set SOUTH_STRIP_UM       58.0
+# routing fourfold, and at 58 um they fit on the placement. Behind the
+# routed groups' views, the clock tree and the repairs, 58 um left 20,140
+# tracks over 115% and 76,000 markers at the first detailed-route pass.
+set SOUTH_STRIP_UM       72.0
 set EAST_MARGIN_UM       0.0
 set NORTH_MARGIN_UM      0.0
 set RESULT_MASTER        fakeram_256x64
@@ -66,6 +68,53 @@ set SCAN_ENABLE_BUFFER   BUFx4_ASAP7_75t_R
 set SPARE_NEAR           {}
 set SPARE_TIE            TIELOx1_ASAP7_75t_R
 set SPARE_CELLS          {}
+
+# ---------------------------------------------------------------- clock tree
+# The tree balances the groups' clock pins to their own insertion delay,
+# which the groups' timing views carry.
+set REPAIR_CORNERS       {SS TT FF}
+set SPEF_CORNERS         {SS TT FF}
+set CTS_WIRE_LAYER       M5
+set CTS_BUFFERS          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_R
+set CTS_CLUSTER_SIZE     24
+set CTS_CLUSTER_DIAMETER 40
+# Clock nets keep to plain width and spacing, because the south strip is the
+# only room for horizontal wires and its tracks are all needed.
+set CTS_NDR              none
+set SRAM_MASTERS         fakeram_256x64
+set SRAM_CLOCK_PIN       clk
+set SRAM_CLOCK_LEAD      10
+set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_R
+set SRAM_BUFFER_PS       20
+set SRAM_TAP_PS_PER_UM   0.2
+set SRAM_TAP_TRIES       10
+
+# ---------------------------------------------------------------- repair
+set SETUP_MARGIN         10
+set HOLD_MARGIN          15
+set SLEW_MARGIN          10
+set CAP_MARGIN           10
+set CASE_HOLDS           {scan_en 0 test_mode 0}
+set PORT_BUFFER          BUFx4f_ASAP7_75t_SL
+set PORT_BUFFER_SKIP     {clk hclk scan_en test_mode}
+
+# ---------------------------------------------------------------- routing
+set CLOCK_LAYERS         M4-M7
+# With a quarter of each layer held back, 15,500 gcell edges of the strip
+# overflowed. Without it 155 did, all on one detour, so the global route
+# is allowed to end congested and the detailed router is left to close it.
+set ROUTE_ADJUSTMENTS    {M2-M7 0.0}
+set ROUTE_OVERFLOW       1
+set ROUTE_END_ITERATION  24
+set FILL_CELLS           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------- bumps
+# Each rail has a bump every 40 um, modelled as the points of its own M9
+# straps under a 16 um pad.
+set BUMP_PITCH_UM        40.0
+set BUMP_PAD_UM          16.0
+set BUMP_POINT_STEP_UM   4.0
 
 # ---------------------------------------------------------------- pictures
 set PICTURE_WIDTH        4000
