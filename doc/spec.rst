@@ -411,58 +411,59 @@ the time for the cleared toggle to arrive, and it checks neither in cycles.
 ---------
 
 Utilization counts standard cells, taps and macros over the core area, as the
-flow and the sign-off placement figure count it. The group's size is derived in
-the following table.
+flow and the sign-off placement figure count it. The outline was derived from
+the placed and routed netlist at RTL freeze, with 4,874 registers where the
+plan had counted about 3,400. The derivation is listed in the following table.
 
-===========================================  ==============
-Item                                         Value
-===========================================  ==============
-Macros, 8 x 16.72 x 84 um                    11,236 um2
-Routed cells (scan flops, SRAM hold fixes,   3,500 um2
-growth from scan netlist to routing)
-Sum                                          14,736 um2
-Core area at 50% utilization                 29,472 um2
-Outline, 162 x 184 um                        29,808 um2
-Utilization of the outline                   49.4%
-===========================================  ==============
+=============================================  ==============
+Item                                           Value
+=============================================  ==============
+Macros, 8 x 16.72 x 84 um                      11,236 um2
+Cells and taps at routing (run R04)            4,036 um2
+Sum                                            15,272 um2
+Core area at 50% utilization                   30,544 um2
+Outline, 160.92 x 194.40 um                    31,283 um2
+Utilization of the routed group (run R04)      48.8%
+=============================================  ==============
 
 A group holds two rows of two pairs. In each pair one bank is placed MY and the
-other R0, so both pin edges face a shared channel of about 35 um. A pair is
-therefore 16.72 + 35 + 16.72 = 68.4 um wide. A spine of about 24 um between the
-two pairs of a row, bounded by macro backs, holds the issue, select and
-maintenance logic. Two pairs and the spine take 160.9 um of the 162 um width.
-Two macro rows take 168 um of the height, a band of about 10 um along the south
-edge holds the boundary registers, and about 6 um remain for edge clearance.
-The macros block M1 to M4 only, so spine and channels join over them on M5 and
-M6. Every group pin, the clock included, stands on the south edge. A count of 6
-or 10 banks, if trial synthesis chooses it, gets its own floorplan before the
-outline is frozen.
+other R0, so both pin edges face a shared channel of 35 um. A pair is therefore
+16.72 + 35 + 16.72 = 68.44 um wide, and two pairs with a spine of 24 um between
+them, bounded by macro backs, take 160.88 um of the 160.92 um width. The spine
+holds the issue, select and maintenance logic. Two macro rows take 168 um of
+the height, and the rest holds the south band of boundary registers and the
+space between the rows. The macros block M1 to M4 only, so spine and channels
+join over them on M5 and M6. Every group pin, the clock included, stands on
+the south edge. The bank count stayed at the planned 8 (run R01), so no other
+floorplan was drawn.
 
 8.2 Die
 -------
 
-The four groups stand in a row along the north edge with channels of 10 um
-between them, which is inside the limit of 12 um. A strip of about 50 um along
-the south edge holds the top's datapath: the hash under the key pins, the merge
-and the result SRAMs under the result pins, and the learn unit to the east. A
-column of about 25 um at the west end holds the AHB, command and reset logic
-beside their pins. The die is derived in the following table.
+The four groups stand in a row along the north edge with channels of 10.15 um
+between them, inside the limit of 12 um. A strip along the south edge holds
+the top's datapath: the hash under the key pins, the merge and the result
+SRAMs under the result pins, and the learn unit to the east. A column at the
+west end holds the AHB, command and reset logic beside their pins. The plan's
+strip of 50 um left the wires into the groups' pins above the result SRAMs
+without room, and after the clock tree and the routed groups' views the
+detailed router still met 76,000 markers at 58 um, so the strip is 72.09 um.
+The outline frozen with the RTL is derived in the following table.
 
 ==========================================  ==============
 Item                                        Value
 ==========================================  ==============
-Groups, 4 x 162 um                          648 um
-Channels, 3 x 10 um                         30 um
-West column                                 25 um
-Width with 12 um of edge clearance          715 um
-Height, 184 um group and 50 um strip        234 um
-Height with 6 um of edge clearance          240 um
-Aspect ratio                                2.98
+Groups, 4 x 160.92 um                       643.68 um
+Channels, 3 x 10.152 um                     30.46 um
+West column                                 25.06 um
+Width                                       699.19 um
+Height, 194.40 um group and 72.09 um strip  266.49 um
+Area                                        186,328 um2
+Aspect ratio                                2.62
 ==========================================  ==============
 
 The key broadcast and the returns run east and west in the strip only, because
-the groups own M1 to M6 and M8 and M9 carry power. The final outline is derived
-from the placed area at RTL freeze.
+the groups own M1 to M6 and M8 and M9 carry power.
 
 8.3 Pins
 --------
