@@ -8,7 +8,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth synth-group synth-top equiv-group equiv-group-placed equiv-top \
         model bench early early-group early-top validate function-group function-top \
-        gate-group gate-group-cases gate-case ci signoff
+        gate-group gate-group-cases gate-case ci signoff readme-picture
 
 SIGNOFF := signoff
 
@@ -177,6 +177,17 @@ signoff: route-group gds-group views-group route-top gds-top handoff
 	$(SIGNOFF) run signoff/uft_top.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(BUILD)/signoff/uft_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- README picture
+
+# The small picture at the head of the README, drawn from the routed group.
+doc/images/uft_group_final.png: $(BUILD)/uft_group/6_final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	SETTINGS=flow/settings/uft_group.tcl BUILD_ROOT=$(BUILD) DEF_FILE=$< IMAGE_FILE=$@ PICTURE_WIDTH=480 \
+	  HIDDEN="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(BUILD)/uft_group/readme_picture.log 2>&1 || { tail -n 20 $(BUILD)/uft_group/readme_picture.log; exit 1; }
+
+readme-picture: doc/images/uft_group_final.png
 
 # ---------------------------------------------------------------- CI
 

@@ -19,4 +19,7 @@ set options {}
 foreach control $::env(HIDDEN) {
   lappend options -display_option [list $control false]
 }
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set PICTURE_WIDTH $::env(PICTURE_WIDTH)
+}
 save_image -width $PICTURE_WIDTH {*}$options $::env(IMAGE_FILE)
