@@ -8,7 +8,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth synth-group synth-top equiv-group equiv-group-placed equiv-top \
         model bench early early-group early-top validate function-group function-top \
-        gate-group gate-group-cases gate-case ci signoff readme-picture
+        gate-group gate-group-cases gate-case ci signoff readme-picture unit-tests
 
 SIGNOFF := signoff
 
@@ -178,6 +178,12 @@ signoff: route-group gds-group views-group route-top gds-top handoff
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------- unit tests
+
+# The SEC-DED decoder against the model's vectors, which must be current.
+unit-tests:
+	UNIT_BUILD=$(BUILD)/units bash tests/run_units.sh
+
 # ---------------------------------------------------------------- README picture
 
 # The small picture at the head of the README, drawn from the routed group.
@@ -191,7 +197,7 @@ readme-picture: doc/images/uft_group_final.png
 
 # ---------------------------------------------------------------- CI
 
-CI_STEPS := validate function-group function-top synth place-group gate-group gate-group-cases \
+CI_STEPS := validate unit-tests function-group function-top synth place-group gate-group gate-group-cases \
             equiv-group-placed check-floorplan-group check-floorplan-cases early-group early-top
 
 ci:
