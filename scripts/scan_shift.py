@@ -11,6 +11,7 @@ import sys
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 BUFFER = re.compile(r"^(BUF|HB)")
+AND_GATE = re.compile(r"^AND2")
 INVERTER = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF")
 # Each chain shifts its own random pattern of this length, so that a chain of
@@ -232,9 +233,27 @@ class Chain:
         self.blocks = []
 
 
+def enable_nets(wiring):
+    """Nets that carry scan_en through buffers."""
+    nets = set()
+    frontier = [wiring.find("scan_en")]
+    while frontier:
+        net = frontier.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for inst, pin in wiring.loads.get(net, []):
+            if pin == "A" and BUFFER.match(wiring.masters[inst]):
+                output = wiring.net_of.get((inst, "Y"))
+                if output is not None:
+                    frontier.append(output)
+    return nets
+
+
 def trace_chain(wiring, port, children):
-    """Scan stages from scan_in[port] to scan_out[port], through buffers and blocks."""
+    """Scan stages from scan_in[port] to scan_out[port], through buffers, scan_en gates and blocks."""
     chain = Chain(port)
+    gates = enable_nets(wiring)
     net = wiring.find("scan_in[%d]" % port)
     end = wiring.find("scan_out[%d]" % port)
     seen = set()
@@ -261,6 +280,12 @@ def trace_chain(wiring, port, children):
                     output = wiring.net_of.get((inst, "Y"))
                     if output is not None:
                         frontier.append((output, inverted ^ bool(INVERTER.match(master))))
+                elif pin in ("A", "B") and AND_GATE.match(master):
+                    # the top gates the groups' scan data with scan_en, which is 1 in shift
+                    other = wiring.net_of.get((inst, "B" if pin == "A" else "A"))
+                    output = wiring.net_of.get((inst, "Y"))
+                    if other in gates and output is not None:
+                        frontier.append((output, inverted))
                 elif pin == "SI" and SCAN_FLOP.match(master):
                     steps.append(("flop", inst, None, inverted))
                 elif master in children and pin.startswith("scan_in["):
