@@ -3,6 +3,6 @@
 # ----------------------------------------------------------------------------
 # input: FLAT_SDC_func
 # make: flat-timing FLAT_MODES=func FLAT_CORNERS=SS
-# expect: FLAT FAIL func SS: unparsed
+# expect: timing: 0 passed, 1 failed
 
 /^create_clock /d
