@@ -488,11 +488,13 @@ The south order is the port order of the ingress pipeline.
 
 ``clk`` enters on the west edge and runs as a trunk along the south strip to
 the clock pin of each group. The top balances its own leaves to the groups'
-insertion delay. Inside a group the SRAM clock pins are tapped about 50 ps ahead
-of the register leaves. This meets the macros' 50 ps hold time at FF with few
-delay cells and gives the read stage that time back. The 50 ps is an estimate,
-because the SRAM Liberty has one typical table only. ``hclk`` serves only the
-west column.
+insertion delay. Inside a group each SRAM clock pin has its own buffer beside
+it, tapped 10 ps ahead of the register leaves. The plan's lead of 50 ps was
+tried first: at 30 ps the write paths into the macros lost 30 ps at SS for
+six fewer hold cells, so the lead stays at 10 ps, and 97 of the 1,104 SRAM
+inputs of a group carry hold cells (run R04). These figures rest on the SRAM
+Liberty's one typical table and are estimates. ``hclk`` serves only the west
+column.
 
 Register banks that are idle in most cycles are clock gated through
 ``uft_clock_gate``, whose ICG has its SE pin on ``scan_en``. The read registers

@@ -322,9 +322,9 @@ reason = "handshake toggles and status levels, each through its own two-stage u_
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ahb_hresetn"]
+from   = ["fabric_rst_n"]
 to     = ["u_command.u_sync_fabric_reset.stage1"]
-reason = "the fabric reset is synchronized into clk to reset the core end of the command handshake"
+reason = "the fabric reset, registered on hclk, is synchronized into clk to reset the core end of the command handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -340,3 +340,19 @@ to     = ["u_ahb.ahb_hrdata"]
 reason = "read data and status stay still from before the acknowledge toggle until the next command"
 
 # [power] sources for the chip's bumps are added with the top's M8 and M9 mesh.
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every transfer alike, so burst type, protection and SEQ against NONSEQ carry nothing that it uses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lrn_data[76]", "lrn_data[77]", "lrn_data[78]", "lrn_data[79]",
+          "lrn_data[80]", "lrn_data[81]", "lrn_data[82]", "lrn_data[83]",
+          "lrn_data[84]", "lrn_data[85]", "lrn_data[86]", "lrn_data[87]",
+          "lrn_data[88]", "lrn_data[89]", "lrn_data[90]", "lrn_data[91]",
+          "lrn_data[92]", "lrn_data[93]", "lrn_data[94]", "lrn_data[95]"]
+reason = "learn bits 95:76 are reserved and ignored (Twiner-UFT interface, section 2.4)"
