@@ -13,8 +13,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
-# test mode bypasses the reset synchronizer
-set_case_analysis 1 [get_ports test_mode]
+# The reset bypass of test_mode serves capture only, with rst_n held by the
+# tester. Shift is timed with the synchronizer in the path, so rst_n reaches
+# only its two flops, as in the functional mode.
+set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------- electrical
 
@@ -57,9 +59,8 @@ set_output_delay {*}$fabric -min 0    $fabric_outputs
 
 source [file join [file dirname [info script]] uft_top_crossings.sdc]
 
-# Test mode takes rst_n past the synchronizer to every core register, and the
-# core-reset status from there into the fabric's synchronizer. The pin is
-# asynchronous to both clocks, so it is bounded like a crossing, as in the
-# functional mode, and has no hold check.
+# rst_n is asserted asynchronously and reaches only the reset synchronizer,
+# so it is bounded like a crossing, as in the functional mode, and has no
+# hold check.
 set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
