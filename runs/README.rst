@@ -23,9 +23,11 @@ R03    ``uft_top``    detailed placement      +21.2     0        -6.5     (c)   
 R04    ``uft_group``  routed, sign-off        +50.1     0        +10.8    0         0      15,276
 R05    ``uft_group``  routed, SIGNOFF PASS    +50.1     0        +10.8    0         0      15,273
 R06    ``uft_top``    routed                  -100.6    -100.6   +13.4    33 (d)    0      131,608
+R07    ``uft_top``    sign-off, no verdict    -103.9    -103.9   +13.2    (a)       (a)    131,608
 =====  =============  ======================  ========  =======  =======  ========  =====  ===========
 
-(a) Not measured at that stage. (b) The group's cell and macro area; the
+(a) Not measured at that stage. R07's slack is the own flat timing of both
+levels together. (b) The group's cell and macro area; the
 top's is 4,313 um2 without the groups. (c) The top's placement-time global
 route left 7% of the die above capacity near the south strip, up to 151%.
 (d) Tracks left over at global route with no layer held back; the detailed
