@@ -21,12 +21,15 @@ the Twiner-UFT specification, section 11.
 ========================
 
 A station that sends into one pipeline only is seen by the source lookups of
-that copy alone. The other three copies would age it out on their second sweep
-pass. The ingress pipeline must therefore send every MAC source lookup that hits
-with ``res_data`` bit 17 (the hit bit) equal to 0 to the learn arbiter as a
+that copy alone. The other three copies would age it out at their third sweep
+visit. The ingress pipeline must therefore send every MAC source lookup that
+hits with ``res_data`` bit 17 (the hit bit) equal to 0 to the learn arbiter as a
 learn of the same key and destination. The arbiter broadcasts it, and in each
-copy a learn that finds a dynamic entry of the key rewrites it with the hit bit
-set. A source hit with bit 17 equal to 1 needs no learn.
+copy a learn that finds a dynamic entry of the key rewrites it as fresh. A
+source hit with bit 17 equal to 1 needs no learn. The first sweep visit after a
+learn clears the hit bit in every copy, so a station that sends at least once
+in every sweep pass is relearned in all four copies before any of them ages it
+out (Twiner-UFT specification, section 5.3).
 
 A learn is taken at a ``clk`` edge at which ``lrn_valid`` and ``lrn_ready`` are
 both 1. ``lrn_ready`` is 0 during the init and while the learn path is full, so
@@ -85,15 +88,20 @@ core reset. The aging interval is set with AGE_CONFIG.
 
 Software writes ADDRESS and WDATA, then COMMAND, and waits until STATUS.busy is
 0, by polling or by the done interrupt. It then checks STATUS bit 3 (command
-error) and, after a table read, bits 4 and 5. Only one command is outstanding at
+error), after a table read or TABLE_WRITE_IF bits 4 and 5, and after
+TABLE_WRITE_IF bit 6 (write refused). Only one command is outstanding at
 a time. A write to COMMAND, ADDRESS or WDATA while busy gets ERROR. A table
 command waits for the group's maintenance engine, so under a lookup in every
 cycle to that group it stays busy until a free slot comes.
 
-A CPU write by address overwrites whatever the slot holds. A learn can fill a
-slot between a software read and the software write that follows, and that
-learned entry is then lost. Software that must avoid this maps the IPv6 and
-exact-match types to groups that receive no MAC keys.
+A CPU write by address (TABLE_WRITE) overwrites whatever the slot holds. A
+learn can fill a slot between a software read and the software write that
+follows, and a plain write then loses that learned entry, while the copy that
+sees the station's frames keeps it with its hit bit set and sends no new
+learn. Software should therefore add, change and delete entries with
+TABLE_WRITE_IF, which writes only if the slot is still free or still holds the
+key of the new word, and reports STATUS bit 6 otherwise. After a refusal
+software reads the bucket again and chooses another slot.
 
 4.3 Changing the repartition map
 --------------------------------
@@ -134,8 +142,9 @@ IRQ_STATUS and IRQ_ENABLE are cleared by ``ahb_hresetn``.
 
 With AGE_CONFIG set to ``N``, a row step is requested every ``N`` cycles, so a
 pass takes at least 256 ``N`` cycles. The largest value, 65,535, gives a pass of
-15.3 ms at 1.1 GHz. An entry leaves the table on the second pass after its last
-refresh or learn. For longer aging times software sets the interval to 0 and
+15.3 ms at 1.1 GHz. A dynamic MAC entry leaves the table at the third sweep
+visit after its last refresh or learn, so it stays between two and three pass
+times. Host and exact-match entries are never aged. For longer aging times software sets the interval to 0 and
 starts each pass with SWEEP on its own timer.
 
 5 Scan and test mode

@@ -98,21 +98,24 @@ Port                            Dir   Function
 ``mnt_learn_rows[8P-1:0]``      in    candidate rows of the MAC key
 ``mnt_cmd_valid``               in    table command for this group
 ``mnt_cmd_ready``               out   the command buffer is free
-``mnt_cmd_op[2:0]``             in    ``MNT_READ`` 0, ``MNT_READ_RAW`` 1, ``MNT_WRITE`` 2, ``MNT_WRITE_RAW`` 3, ``MNT_SWEEP`` 4
+``mnt_cmd_op[2:0]``             in    ``MNT_READ`` 0, ``MNT_READ_RAW`` 1, ``MNT_WRITE`` 2, ``MNT_WRITE_RAW`` 3, ``MNT_SWEEP`` 4,
+                                      ``MNT_WRITE_IF`` 5
 ``mnt_cmd_bank[3:0]``           in    bank
 ``mnt_cmd_row[7:0]``            in    row
 ``mnt_cmd_double``              in    both banks of the pair
 ``mnt_cmd_data[255:0]``         in    word of ``bank`` in 127:0, word of ``bank+1`` in 255:128
 ``mnt_done``                    out   one-cycle pulse, the command has completed
 ``mnt_rdata[255:0]``            out   read data, valid with ``mnt_done``, held until the next command
-``mnt_status[1:0]``             out   bit 0 a corrected error was read, bit 1 an uncorrectable one
+``mnt_status[2:0]``             out   bit 0 a corrected error was read, bit 1 an uncorrectable one,
+                                      bit 2 an ``MNT_WRITE_IF`` was refused
 ``mnt_events[9:0]``             out   one-cycle event pulses (section 5.3)
 ``mnt_init_done``               out   the init sweep has ended
 ``cfg_age_interval[15:0]``      in    cycles between aging row steps, 0 stops aging
 ==============================  ====  ===========================================================
 
 A lookup is presented to exactly one group. The key bus and rows are shared by
-the four groups, and ``req_valid`` is decoded for each.
+the four groups, and ``req_valid`` is decoded for each. The learn and command
+words are stable from one cycle before their valid rises until it falls.
 
 2 Formats
 =========
@@ -149,10 +152,11 @@ Bits        Field                         Use
 0           valid                         entry present
 2:1         type                          key type code
 3           static                        never aged, never changed by a learn
-4           hit                           age bit, set by a learn or refresh, cleared by the sweep
+4           hit                           set by a learn or refresh, cleared by the sweep
 5           half                          0 for a single word or the first word of a double entry
 65:6        MAC key                       MAC entry
 81:66       destination                   MAC entry
+82          aged                          MAC entry: set by the sweep, cleared by a learn or refresh
 49:6        IPv4 key                      IPv4 entry
 59:50       result index                  IPv4 entry
 119:6       key bits 113:0                first word of a double entry (bank ``2p``)
@@ -161,6 +165,10 @@ Bits        Field                         Use
 ==========  ============================  =====================================================
 
 Both words of a double entry carry the same valid, type, static and hit bits.
+The hit and aged bits of a MAC entry form its age, which the sweep advances
+(section 4.3). The hit bit of an entry of another type is kept as written. A
+word that the engine invalidates, by aging or by a learn, is written as the
+encoded invalid word.
 
 The check bits are a (128,120) Hsiao code. Data bit ``j`` has the check column
 ``h(j)``, which is the ``j``-th of the 8-bit values of weight 3, then weight 5,
@@ -269,26 +277,41 @@ is idle:
 ---------
 
 A learn hashes its key as a MAC key and goes to its group. The engine reads
-the bucket and then:
+the bucket, in which a copy of the key is a valid, correctable MAC word with
+the key, and then:
 
-* a valid MAC entry with the key that is dynamic is rewritten with the new
-  destination and the hit bit set (counted as updated);
-* one that is static is left as it is (counted as static);
-* otherwise the key is written to the lowest-numbered bank whose word is
-  invalid and correctable, with static 0 and hit 1 (counted as added);
+* if a copy is static, every static copy is left as it is and every dynamic
+  copy is invalidated (counted as static);
+* else, if there are dynamic copies, the lowest-numbered one is rewritten with
+  the new destination, hit 1 and aged 0, and every other copy is invalidated
+  (counted as updated);
+* else the key is written to the lowest-numbered bank whose word is invalid and
+  correctable, with static 0, hit 1 and aged 0 (counted as added);
 * with no such bank the learn is dropped and counted as a full bucket.
 
-Neither word of a double entry is free.
+After a learn the bucket therefore holds at most one dynamic copy of its key,
+and none beside a static copy. Neither word of a double entry is free.
 
 4.3 Aging sweep
 ---------------
 
 A sweep pass visits rows 0 to 255 of every bank. Each row step reads the row of
-all banks and writes back the words that change: a dynamic MAC entry with hit 1
-gets hit 0, one with hit 0 is invalidated (counted as aged out), and every
-corrected single-bit error is written back corrected (counted as corrected). A
-word with an uncorrectable error is left as it is and counted. Entries of other
-types and static entries are only scrubbed. With ``cfg_age_interval`` = N > 0 a
+all banks and writes back the words that change. The step advances the age of
+every dynamic MAC entry as listed in the following table, and writes every
+corrected single-bit error back corrected (counted as corrected). A word with an
+uncorrectable error is left as it is and counted. Static MAC entries and entries
+of every other type are only scrubbed, and their hit bits are never changed.
+
+=======  =======  ==========================================
+hit      aged     Sweep step
+=======  =======  ==========================================
+1        any      hit 0, aged 0
+0        0        aged 1
+0        1        invalidated (counted as aged out)
+=======  =======  ==========================================
+
+A dynamic MAC entry therefore leaves the table at the third sweep visit after
+its last learn or refresh, which is at least two pass times later. With ``cfg_age_interval`` = N > 0 a
 row step is requested every N cycles and passes follow each other. The SWEEP
 command starts a pass at once in every group whose sweep is idle, with row steps
 requested back to back.
@@ -299,8 +322,8 @@ requested back to back.
 A MAC source lookup that hits a dynamic entry with hit bit 0 queues a refresh
 of that bank and row in its group. The queue holds 4; a refresh that finds it
 full is dropped and counted. A refresh reads the word and, if it is still a
-valid dynamic MAC entry, writes it back with hit 1. The refresh does not compare
-the key.
+valid dynamic MAC entry, writes it back with hit 1 and aged 0. The refresh does
+not compare the key.
 
 4.5 Init after core reset
 -------------------------
@@ -329,7 +352,7 @@ Offset   Name          Type  Function
 =======  ============  ====  ===========================================================
 0x000    ID            RO    0x5546_5401
 0x004    STATUS        RO    bit 0 busy, 1 core in reset, 2 init done, 3 command error,
-                             4 read corrected, 5 read uncorrectable
+                             4 read corrected, 5 read uncorrectable, 6 write refused
 0x008    COMMAND       WO    writing starts a command: opcode in 3:0, double in 4
 0x00C    ADDRESS       WO    row in 7:0, bank in 11:8, group in 13:12; or an index
 0x010    WDATA0-7      WO    write data, 256 bits, WDATA0 holds bits 31:0
@@ -369,7 +392,19 @@ Code    Command          Effect
 0xA     SWEEP            starts a sweep pass in every group whose sweep is idle
 0xB     COUNTER_READ     counter ADDRESS 3:0 into RDATA0
 0xC     COUNTER_CLEAR    clears every counter and the ECC alarm
+0xD     TABLE_WRITE_IF   as TABLE_WRITE, but only if every addressed word is free or holds the key of
+                         its new word; STATUS bit 6 set and nothing written otherwise
 ======  ===============  ============================================================================
+
+TABLE_WRITE_IF reads the addressed words and writes them in one engine
+operation, so no learn can come between its read and its write. An addressed
+word is free when it is invalid and correctable. It holds the key of its new
+word when it is valid and correctable and equals the new word in type, half bit
+and key bits, which are bits 65:6 of a MAC word, 49:6 of an IPv4 word, 119:6 of
+the first word and 35:6 of the second word of a double entry. The valid bit of
+the new word is not compared, so a new word with valid 0 and the key deletes
+the entry only if the slot still holds it. STATUS bits 4 and 5 report the words
+that were read.
 
 Any other code, or double with an odd bank, ends at once with STATUS bit 3
 set and no effect. A table command waits for the group's engine (section 4.1).
@@ -483,10 +518,17 @@ same row                           and one whose slot comes after sees the new w
                                    stall or bypass, and both never share a slot.
 Learn and CPU write of the same    If the learn writes first, two copies exist: the learned
 key                                dynamic entry in the lowest free bank and the CPU's entry at
-                                   its address. Lookups return the lowest-numbered bank, and a
-                                   later learn acts on the lowest-numbered copy. If the CPU
-                                   writes first, the learn finds the entry and updates it when
-                                   dynamic or counts ``learn_static`` when static.
+                                   its address. Lookups return the lowest-numbered bank until
+                                   the next learn of the key, which leaves a static copy and
+                                   invalidates every dynamic one, or keeps the lowest-numbered
+                                   dynamic copy when none is static. If the CPU writes first,
+                                   the learn finds the entry and updates it when dynamic or
+                                   counts ``learn_static`` when static. TABLE_WRITE_IF of a
+                                   slot that software found free fails with STATUS bit 6 if
+                                   the learn filled the slot first.
+Learn and TABLE_WRITE_IF of the    The command reads and writes in one engine operation, and a
+same slot                          learn is another operation, so one of them goes first and
+                                   the other sees its result.
 Refresh and sweep step of the      If the step reads the row before the refresh writes, an entry
 same row                           with hit bit 0 is aged out and the refresh then finds it
                                    invalid and does nothing. If the refresh writes first, the
@@ -543,10 +585,12 @@ lookup takes adds one cycle to the operation that needs it.
 =====================  ====================================================  ==========
 Operation              Bank slots                                            Next at
 =====================  ====================================================  ==========
-Learn, refresh         read at S+1, write at S+8 (no write if nothing        S+9 (S+7)
+Refresh                read at S+1, write at S+8 (no write if nothing        S+9 (S+7)
                        changes)
+Learn                  read at S+1, the k-th changed pair written at S+7+k   S+8+k (S+7)
 Sweep row step         read at S+1, the k-th changed pair written at S+7+k   S+12
 MNT_WRITE              write at S+2                                          S+3
+MNT_WRITE_IF           read at S+1, write at S+8 (no write if refused)       S+9 (S+7)
 MNT_READ               read at S+1, data at S+7                              S+8
 MNT_READ_RAW           read at S+1, data at S+3                              S+4
 =====================  ====================================================  ==========

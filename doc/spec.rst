@@ -213,11 +213,14 @@ slot comes, and the AHB command stays busy. No lookup is ever delayed.
 ----------------------------
 
 A learn is hashed at the top on a second ``uft_hash`` instance and sent to its
-group. If a dynamic entry of the key is found it is rewritten with the new
-destination and the hit bit set. A static one is left alone, and otherwise the
-key goes to the lowest-numbered free bank. When two copies of the key exist, the
-lowest-numbered copy decides, as in the hit select. Neither word of a double
-entry is ever free, so a learn never splits one.
+group. A static copy of the key wins: it is left alone and every dynamic copy in
+the bucket is invalidated. Without a static copy the lowest-numbered dynamic
+copy is rewritten with the new destination and a fresh age, and any other copy
+is invalidated. Otherwise the key goes to the lowest-numbered free bank. A copy
+that a CPU write by address put beside a learned entry therefore lasts only
+until the next learn of its key, and a dynamic duplicate is never renewed beside
+a static entry. Neither word of a double entry is ever free, so a learn never
+splits one.
 
 A MAC source hit on a dynamic entry whose hit bit is 0 queues a refresh of that
 bank and row. The queue holds 4 entries, and a refresh that finds it full is
@@ -225,10 +228,23 @@ dropped and counted. The other three copies of the block never see the
 station's frames, so the ingress pipeline must also send such a hit to the learn
 arbiter as a learn (Twiner-UFT integration notes, section 2).
 
-The sweep visits every row in turn, clears set hit bits, invalidates dynamic
-entries whose hit bit is clear, and writes back every corrected single-bit
-error, so it also scrubs the table. An entry therefore leaves the table on the
-second pass after its last refresh or learn.
+A dynamic MAC entry has a two-bit age, its hit and aged bits. A learn or
+refresh makes it fresh (hit 1, aged 0). A sweep visit clears hit, then sets
+aged, and at the third visit after the last learn or refresh invalidates the
+entry. A source hit on an entry that is not fresh queues a refresh and, through
+the ingress pipeline, a learn to all four copies. The four copies sweep a row at
+different times, but each visits it once in a pass time ``T``. A station seen on
+any pipeline at least once in every ``T`` is therefore relearned in every copy
+before that copy can reach its third visit: its own copy's first visit after the
+last refresh clears hit within ``T``, the station's next frame within a further
+``T`` then broadcasts a learn, and no copy reaches its third visit within
+``2T``. With a single age bit the copy that sees the station's frames keeps hit
+set for a whole pass and sends nothing, while another copy ages the entry out.
+
+The sweep ages only dynamic MAC entries, because only MAC source hits refresh.
+Host and exact-match entries are written by software, and the sweep only
+scrubs them, whatever their static and hit bits. Every corrected single-bit
+error is written back, so the sweep also scrubs the table.
 
 5.4 Init
 --------
@@ -269,11 +285,17 @@ are listed here, and the handshake model checks them:
   synchronizers without a reset of their own, so each reset is seen whatever the
   other domain does.
 
-A toggle that a reset clears must never reach the other domain before the
-status of that reset. Each toggle therefore passes one register stage more than
-the status that it must follow, three stages against two. The status is also
-launched first, because ``ahb_hresetn`` and the core reset status change before
-the toggle registers that they clear.
+A toggle that a reset clears must never take effect in the other domain before
+the status of that reset. The two may be launched at the same time, because
+``rst_n`` asserts the core reset status at once and clears the acknowledge at the
+next ``clk`` edge, and the registered fabric reset and the cleared request leave
+on the same ``hclk`` edge. Each crossing may take up to 0.9 ns, so the toggle can
+be captured one edge before the status, and a first stage that resolves late
+costs the status one edge more. Each toggle therefore passes two register
+stages more than the status that it must follow, four stages against two, and
+a toggle change is acted on only in a cycle in which the synchronized status
+shows the other domain out of reset. A toggle that arrives in the same cycle as
+the status is then ignored.
 
 The minimum reset widths of the Twiner-UFT interface, section 6, must cover the
 return of the cleared toggle. When ``rst_n`` falls, the acknowledge is cleared
@@ -300,8 +322,8 @@ model in which every crossing may deliver in any order, it finds these failures:
 * A reset that ends before its cleared toggle has crossed leaves a toggle owed,
   and the next command is then taken twice or ends at once.
 
-The extra register stage on each toggle closes the first two, and the minimum
-widths close the third. The model also shows that a new command written after a
+The two extra register stages on each toggle, with the status checked in the
+same cycle, close the first two, and the minimum widths close the third. The model also shows that a new command written after a
 fabric reset can meet a command that the reset has orphaned in the core. The new
 command then waits until the old one has ended, and runs once.
 
@@ -400,9 +422,10 @@ prove liveness, because the proof did not finish in ten minutes at this size.
 The bounded waits stand in for it, and every operation ends within two free
 slots and the read latency. The result table, the merge, the counters and the
 handshake are outside it. The handshake model abstracts every synchronizer to
-level changes in flight. It takes the extra register stage as an ordering
+level changes in flight. It takes the two extra register stages as an ordering
 between a cleared toggle and its reset's status, and the minimum reset widths as
-the time for the cleared toggle to arrive, and it checks neither in cycles.
+the time for the cleared toggle to arrive, and it checks neither in cycles. The
+unit benches of the two handshake ends in tests/ check the ordering in cycles.
 
 8 Floorplan
 ===========
@@ -567,6 +590,15 @@ A group input arrives at 60% of the period and a group output must leave by 40%,
 so both the input and the output delay of a group are 0.545 ns and the group
 keeps 0.364 ns on each side. SRAM setup, hold and clock-to-output times come
 from the typical table alone, so every slack on an SRAM pin is an estimate.
+
+The learn and command words that the top's dispatch sends to the groups are
+two-cycle paths. The dispatch loads them one cycle before it raises a group's
+valid and holds them while that valid is up, so a group takes them at the
+second edge after they change. They cross up to 600 um of the strip behind a
+top clock tree balanced to the groups, which a single cycle did not allow
+(run R06). The valids and readies stay single-cycle paths. The exception is
+``set_multicycle_path 2`` in the functional constraints of the top, and the
+dispatch unit bench asserts the hold of the words in every cycle.
 
 12 ECO provisions
 =================
