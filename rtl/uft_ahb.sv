@@ -33,6 +33,7 @@ module uft_ahb
   input  logic                   status_error,
   input  logic                   status_corrected,
   input  logic                   status_uncorrectable,
+  input  logic                   status_refused,
 
   // held command words
   output logic                   request_toggle,
@@ -65,6 +66,7 @@ module uft_ahb
   // first transfer after ahb_hresetn rises already sees the true state.
   logic core_reset_seen;
   logic acknowledge_sync;
+  logic acknowledge_late;
   logic acknowledge_seen;
   logic init_done_seen;
   logic ecc_alarm_seen;
@@ -105,13 +107,18 @@ module uft_ahb
     .sync_out (ecc_alarm_seen)
   );
 
-  // The acknowledge takes one stage more than the core reset status, so an
-  // acknowledge cleared by a core reset never ends a command as done.
+  // The acknowledge takes two stages more than the core reset status. rst_n
+  // raises the status at once and clears the acknowledge at the next clk
+  // edge, so with one edge of path skew and one late first stage the status
+  // can still be two edges behind. An acknowledge that a core reset cleared
+  // then arrives no earlier than the status, and command_done refuses it.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
+      acknowledge_late <= 1'b0;
       acknowledge_seen <= 1'b0;
     end else begin
-      acknowledge_seen <= acknowledge_sync;
+      acknowledge_late <= acknowledge_sync;
+      acknowledge_seen <= acknowledge_late;
     end
   end
 
@@ -242,7 +249,7 @@ module uft_ahb
   logic irq_done;
   logic [1:0] irq_enable;
 
-  assign command_done = busy & (acknowledge_seen == request_toggle);
+  assign command_done = busy & ~core_reset_seen & (acknowledge_seen == request_toggle);
 
   always_ff @(posedge hclk) begin
     if (!hresetn || core_reset_seen) begin
@@ -300,7 +307,8 @@ module uft_ahb
     read_value = '0;
     unique case (phase_word)
       WORD_ID:         read_value = ID_VALUE;
-      WORD_STATUS:     read_value = {26'd0,
+      WORD_STATUS:     read_value = {25'd0,
+                                         core_stable & status_refused,
                                          core_stable & status_uncorrectable,
                                          core_stable & status_corrected,
                                          core_stable & status_error,

@@ -19,6 +19,7 @@ module uft_command
   output logic                                 status_error,
   output logic                                 status_corrected,
   output logic                                 status_uncorrectable,
+  output logic                                 status_refused,
   output logic                                 ecc_alarm,
   output logic                                 init_done,
 
@@ -38,7 +39,7 @@ module uft_command
   // group returns
   input  logic [GROUPS-1:0]                    mnt_done,
   input  logic [GROUPS-1:0][2*WORD_BITS-1:0]   mnt_rdata,
-  input  logic [GROUPS-1:0][1:0]               mnt_status,
+  input  logic [GROUPS-1:0][2:0]               mnt_status,
   input  logic [GROUPS-1:0][EVENTS-1:0]        mnt_events,
   input  logic [GROUPS-1:0]                    mnt_init_done,
 
@@ -71,6 +72,7 @@ module uft_command
   localparam logic [3:0] CMD_SWEEP           = 4'hA;
   localparam logic [3:0] CMD_COUNTER_READ    = 4'hB;
   localparam logic [3:0] CMD_COUNTER_CLEAR   = 4'hC;
+  localparam logic [3:0] CMD_TABLE_WRITE_IF  = 4'hD;
 
   localparam int COUNTERS      = 12;
   localparam int CNT_LOOKUPS   = 10;
@@ -84,6 +86,7 @@ module uft_command
   // so both synchronizers run without a reset of their own.
   logic fabric_active;
   logic request_sync;
+  logic request_late;
   logic request_seen;
 
   uft_sync #(
@@ -104,13 +107,17 @@ module uft_command
     .sync_out (request_sync)
   );
 
-  // The request takes one stage more than the fabric reset, so a toggle that
-  // the fabric reset cleared is never seen as a new request.
+  // The request takes two stages more than the fabric reset. Both may leave
+  // on one hclk edge, and one edge of path skew and one late first stage can
+  // put the reset two edges behind, so a request that the fabric reset
+  // cleared arrives no earlier than the reset and is refused by take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_late <= 1'b0;
       request_seen <= 1'b0;
     end else begin
-      request_seen <= request_sync;
+      request_late <= request_sync;
+      request_seen <= request_late;
     end
   end
 
@@ -152,6 +159,7 @@ module uft_command
   logic [BANK_BITS-1:0] bank;
   logic                 table_command;
   logic                 table_read;
+  logic                 table_write_if;
   logic                 group_command;
   logic                 result_command;
   logic                 pair_command;
@@ -162,11 +170,12 @@ module uft_command
   assign group          = address[13:12];
   assign bank           = address[11:8];
   assign table_read     = (opcode == CMD_TABLE_READ) | (opcode == CMD_TABLE_READ_RAW);
-  assign table_command  = table_read | (opcode == CMD_TABLE_WRITE) | (opcode == CMD_TABLE_WRITE_RAW);
+  assign table_write_if = (opcode == CMD_TABLE_WRITE_IF);
+  assign table_command  = table_read | table_write_if | (opcode == CMD_TABLE_WRITE) | (opcode == CMD_TABLE_WRITE_RAW);
   assign group_command  = table_command | (opcode == CMD_SWEEP);
   assign result_command = (opcode == CMD_RESULT_READ) | (opcode == CMD_RESULT_WRITE);
-  assign pair_command   = double_entry & ((opcode == CMD_TABLE_READ) | (opcode == CMD_TABLE_WRITE));
-  assign known_opcode   = (opcode >= CMD_TABLE_READ) & (opcode <= CMD_COUNTER_CLEAR);
+  assign pair_command   = double_entry & ((opcode == CMD_TABLE_READ) | (opcode == CMD_TABLE_WRITE) | table_write_if);
+  assign known_opcode   = (opcode >= CMD_TABLE_READ) & (opcode <= CMD_TABLE_WRITE_IF);
 
   // A bank past the group, or a double entry at an odd bank, is refused.
   assign bad_address = table_command & ((bank >= BANK_BITS'(BANKS_PER_GROUP)) | (pair_command & bank[0]));
@@ -179,6 +188,7 @@ module uft_command
       CMD_TABLE_READ_RAW:  command_op = MNT_READ_RAW;
       CMD_TABLE_WRITE:     command_op = MNT_WRITE;
       CMD_TABLE_WRITE_RAW: command_op = MNT_WRITE_RAW;
+      CMD_TABLE_WRITE_IF:  command_op = MNT_WRITE_IF;
       default:             command_op = MNT_SWEEP;
     endcase
   end
@@ -311,7 +321,7 @@ module uft_command
   // ---------------------------------------------------------------------------
 
   logic [GROUPS-1:0][EVENTS-1:0] events;
-  logic [GROUPS-1:0][1:0]        done_status;
+  logic [GROUPS-1:0][2:0]        done_status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,13 +434,17 @@ module uft_command
       status_error         <= 1'b0;
       status_corrected     <= 1'b0;
       status_uncorrectable <= 1'b0;
+      status_refused       <= 1'b0;
     end else begin
       if (take) begin
-        status_error <= 1'b0;
+        status_error   <= 1'b0;
+        status_refused <= 1'b0;
       end else if (execute & invalid) begin
         status_error <= 1'b1;
+      end else if (group_finish & table_write_if) begin
+        status_refused <= done_status[group][2];
       end
-      if (group_finish & table_read) begin
+      if (group_finish & (table_read | table_write_if)) begin
         status_corrected     <= done_status[group][0];
         status_uncorrectable <= done_status[group][1];
       end

@@ -48,7 +48,7 @@ module uft_group
   input  logic [2*WORD_BITS-1:0]        mnt_cmd_data,
   output logic                          mnt_done,
   output logic [2*WORD_BITS-1:0]        mnt_rdata,
-  output logic [1:0]                    mnt_status,
+  output logic [2:0]                    mnt_status,
   output logic [EVENTS-1:0]             mnt_events,
   output logic                          mnt_init_done,
 

@@ -26,7 +26,7 @@ module uft_maint
   input  logic [2*WORD_BITS-1:0]           mnt_cmd_data,
   output logic                             mnt_done,
   output logic [2*WORD_BITS-1:0]           mnt_rdata,
-  output logic [1:0]                       mnt_status,
+  output logic [2:0]                       mnt_status,
   output logic [EVENTS-1:0]                mnt_events,
   output logic                             mnt_init_done,
   input  logic [15:0]                      cfg_age_interval,
@@ -184,7 +184,7 @@ module uft_maint
     command_op          <= mnt_cmd_op;
     command_bank        <= mnt_cmd_bank;
     command_row         <= mnt_cmd_row;
-    command_pair_double <= mnt_cmd_double & ~mnt_cmd_bank[0] & ((mnt_cmd_op == MNT_READ) | (mnt_cmd_op == MNT_WRITE));
+    command_pair_double <= mnt_cmd_double & ~mnt_cmd_bank[0] & ((mnt_cmd_op == MNT_READ) | (mnt_cmd_op == MNT_WRITE) | (mnt_cmd_op == MNT_WRITE_IF));
   end
 
   // command decode
@@ -192,6 +192,7 @@ module uft_maint
   logic                 command_read_raw;
   logic                 command_write;
   logic                 command_write_raw;
+  logic                 command_write_if;
   logic                 command_sweep;
   logic                 command_in_range;
   logic [BANKS-1:0]     command_banks;
@@ -201,6 +202,7 @@ module uft_maint
   assign command_read_raw    = (command_op == MNT_READ_RAW);
   assign command_write       = (command_op == MNT_WRITE);
   assign command_write_raw   = (command_op == MNT_WRITE_RAW);
+  assign command_write_if    = (command_op == MNT_WRITE_IF);
   assign command_sweep       = (command_op == MNT_SWEEP);
   assign command_in_range    = (command_bank < BANK_BITS'(BANKS));
 
@@ -396,7 +398,7 @@ module uft_maint
   logic command_access;
   logic command_at_once;
 
-  assign command_access  = command_in_range & (command_read | command_read_raw | command_write | command_write_raw);
+  assign command_access  = command_in_range & (command_read | command_read_raw | command_write | command_write_raw | command_write_if);
   assign command_at_once = start_command & ~command_access;
   assign start_fast_pass = command_at_once & command_sweep & sweep_idle;
 
@@ -430,7 +432,9 @@ module uft_maint
   logic [BANKS-1:0]           write_banks;
   logic [BANKS-1:0]           action_set_hit;
   logic [BANKS-1:0]           action_clear_hit;
+  logic [BANKS-1:0]           action_set_aged;
   logic [BANKS-1:0]           action_invalidate;
+  logic [BANKS-1:0]           action_learn;
 
   // decision at WAIT_DECIDE
   logic                       decide;
@@ -438,7 +442,9 @@ module uft_maint
   logic [BANKS-1:0]           decide_banks;
   logic [BANKS-1:0]           decide_set_hit;
   logic [BANKS-1:0]           decide_clear_hit;
+  logic [BANKS-1:0]           decide_set_aged;
   logic [BANKS-1:0]           decide_invalidate;
+  logic [BANKS-1:0]           decide_learn;
 
   // write slots
   logic                       write_next;
@@ -510,7 +516,7 @@ module uft_maint
           if (lane_raw & (wait_count == WAIT_RAW)) begin
             state <= STATE_IDLE;
           end else if (decide) begin
-            if (op == OP_COMMAND) begin
+            if ((op == OP_COMMAND) & ~command_write_if) begin
               state <= STATE_REPLY;
             end else if (decide_write) begin
               state         <= STATE_WRITE;
@@ -551,7 +557,7 @@ module uft_maint
   logic operation_finish;
 
   assign operation_finish = ((state == STATE_WAIT) & lane_raw & (wait_count == WAIT_RAW))
-                          | (decide & (op != OP_COMMAND) & ~decide_write)
+                          | (decide & ((op != OP_COMMAND) | command_write_if) & ~decide_write)
                           | ((state == STATE_WRITE) & request & engine_grant & (write_pending == '0))
                           | (state == STATE_REPLY);
 
@@ -560,19 +566,13 @@ module uft_maint
 
   // write source, fixed for the whole operation
   logic source_command;
-  logic source_learn;
-  logic source_reply;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_command <= 1'b0;
-      source_learn   <= 1'b0;
-      source_reply   <= 1'b0;
       write_raw      <= 1'b0;
     end else if (start_command | start_refresh | start_learn | start_sweep) begin
-      source_command <= start_command & (command_write | command_write_raw);
-      source_learn   <= start_learn;
-      source_reply   <= start_command & command_read;
+      source_command <= start_command & (command_write | command_write_raw | command_write_if);
       write_raw      <= start_command & command_write_raw;
     end
   end
@@ -602,17 +602,23 @@ module uft_maint
       write_banks       <= '0;
       action_set_hit    <= '0;
       action_clear_hit  <= '0;
+      action_set_aged   <= '0;
       action_invalidate <= '0;
+      action_learn      <= '0;
     end else if (start_command) begin
       write_banks       <= command_banks;
       action_set_hit    <= '0;
       action_clear_hit  <= '0;
+      action_set_aged   <= '0;
       action_invalidate <= '0;
+      action_learn      <= '0;
     end else if (decide) begin
       write_banks       <= decide_banks;
       action_set_hit    <= decide_set_hit;
       action_clear_hit  <= decide_clear_hit;
+      action_set_aged   <= decide_set_aged;
       action_invalidate <= decide_invalidate;
+      action_learn      <= decide_learn;
     end
   end
 
@@ -691,6 +697,7 @@ module uft_maint
   logic [BANKS-1:0] store_mac;
   logic [BANKS-1:0] store_static;
   logic [BANKS-1:0] store_hit;
+  logic [BANKS-1:0] store_aged;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -698,6 +705,7 @@ module uft_maint
       store_mac[b]    = (store[b][F_TYPE +: 2] == TYPE_MAC);
       store_static[b] = store[b][F_STATIC];
       store_hit[b]    = store[b][F_HIT];
+      store_aged[b]   = store[b][F_AGED];
     end
   end
 
@@ -706,14 +714,17 @@ module uft_maint
   // ==========================================================================
 
   logic [BANKS-1:0]      dynamic_mac;
+  logic [BANKS-1:0]      static_copies;
   logic [BANKS-1:0]      first_hit;
   logic [BANKS-1:0]      first_free;
+  logic                  write_allowed;
   logic [COUNT_BITS-1:0] add_corrected;
   logic [COUNT_BITS-1:0] add_uncorrectable;
   logic [COUNT_BITS-1:0] add_aged;
   logic [EVENTS-1:0]     decide_events;
 
-  assign dynamic_mac = store_valid & store_mac & ~store_static;
+  assign dynamic_mac   = store_valid & store_mac & ~store_static;
+  assign static_copies = flag_hit & flag_static;
 
   always_comb begin
     first_hit  = '0;
@@ -732,7 +743,9 @@ module uft_maint
     decide_banks      = '0;
     decide_set_hit    = '0;
     decide_clear_hit  = '0;
+    decide_set_aged   = '0;
     decide_invalidate = '0;
+    decide_learn      = '0;
     decide_events     = '0;
     add_corrected     = '0;
     add_uncorrectable = '0;
@@ -741,6 +754,9 @@ module uft_maint
 
       OP_COMMAND: begin
         add_uncorrectable = COUNT_BITS'($countones(flag_error & request_banks));
+        if (command_write_if & write_allowed) begin
+          decide_banks = request_banks;
+        end
       end
 
       OP_REFRESH: begin
@@ -750,17 +766,23 @@ module uft_maint
         decide_events[EVT_REFRESH_DONE] = (decide_banks != '0);
       end
 
+      // A static copy wins over every dynamic one, and of several dynamic
+      // copies only the lowest-numbered is kept, so a duplicate that a CPU
+      // write left beside a learned entry is never renewed.
       OP_LEARN: begin
         add_uncorrectable = COUNT_BITS'($countones(flag_error));
-        if (flag_hit != '0) begin
-          if ((first_hit & flag_static) != '0) begin
-            decide_events[EVT_LEARN_STATIC] = 1'b1;
-          end else begin
-            decide_banks = first_hit;
-            decide_events[EVT_LEARN_UPDATED] = 1'b1;
-          end
+        if (static_copies != '0) begin
+          decide_banks      = flag_hit & ~flag_static;
+          decide_invalidate = flag_hit & ~flag_static;
+          decide_events[EVT_LEARN_STATIC] = 1'b1;
+        end else if (flag_hit != '0) begin
+          decide_banks      = flag_hit;
+          decide_learn      = first_hit;
+          decide_invalidate = flag_hit & ~first_hit;
+          decide_events[EVT_LEARN_UPDATED] = 1'b1;
         end else if (flag_free != '0) begin
           decide_banks = first_free;
+          decide_learn = first_free;
           decide_events[EVT_LEARN_ADDED] = 1'b1;
         end else begin
           decide_events[EVT_BUCKET_FULL] = 1'b1;
@@ -770,9 +792,10 @@ module uft_maint
       OP_SWEEP: begin
         add_uncorrectable = COUNT_BITS'($countones(flag_error));
         add_corrected     = COUNT_BITS'($countones(flag_corrected & ~flag_error));
-        add_aged          = COUNT_BITS'($countones(dynamic_mac & ~store_hit & ~flag_error));
+        add_aged          = COUNT_BITS'($countones(dynamic_mac & ~store_hit & store_aged & ~flag_error));
         decide_clear_hit  = dynamic_mac & store_hit & ~flag_error;
-        decide_invalidate = dynamic_mac & ~store_hit & ~flag_error;
+        decide_set_aged   = dynamic_mac & ~store_hit & ~store_aged & ~flag_error;
+        decide_invalidate = dynamic_mac & ~store_hit & store_aged & ~flag_error;
         decide_banks      = (dynamic_mac | flag_corrected) & ~flag_error;
         decide_events[EVT_SWEEP_PASS] = (sweep_row == ROW_BITS'(ROWS - 1));
       end
@@ -798,22 +821,33 @@ module uft_maint
   // Write data
   // ==========================================================================
 
-  // word of a bank with its sweep or refresh change
+  // word of a bank with its sweep, refresh or learn change
   function automatic logic [DATA_BITS-1:0] changed_word(
     input logic [DATA_BITS-1:0] word,
     input logic                 set_hit,
     input logic                 clear_hit,
-    input logic                 invalidate
+    input logic                 set_aged,
+    input logic                 invalidate,
+    input logic                 learn,
+    input logic [DATA_BITS-1:0] learned
   );
     changed_word = word;
     if (set_hit) begin
-      changed_word[F_HIT] = 1'b1;
+      changed_word[F_HIT]  = 1'b1;
+      changed_word[F_AGED] = 1'b0;
     end
     if (clear_hit) begin
-      changed_word[F_HIT] = 1'b0;
+      changed_word[F_HIT]  = 1'b0;
+      changed_word[F_AGED] = 1'b0;
+    end
+    if (set_aged) begin
+      changed_word[F_AGED] = 1'b1;
     end
     if (invalidate) begin
       changed_word = '0;
+    end
+    if (learn) begin
+      changed_word = learned;
     end
   endfunction
 
@@ -823,32 +857,100 @@ module uft_maint
   logic [DATA_BITS-1:0] store_odd;
 
   // A command read returns its words through the encoders, for the check byte.
-  assign reply_load = decide & (op == OP_COMMAND);
-  assign store_pair = source_reply ? command_pair : next_pair;
+  assign reply_load = decide & (op == OP_COMMAND) & ~command_write_if;
+  assign store_pair = (op == OP_COMMAND) ? command_pair : next_pair;
 
   always_comb begin
     store_even = '0;
     store_odd  = '0;
     for (int p = 0; p < PAIRS; p++) begin
-      store_even = store_even | ({DATA_BITS{store_pair[p]}} & changed_word(store[2 * p], action_set_hit[2 * p], action_clear_hit[2 * p], action_invalidate[2 * p]));
-      store_odd  = store_odd | ({DATA_BITS{store_pair[p]}} & changed_word(store[2 * p + 1], action_set_hit[2 * p + 1], action_clear_hit[2 * p + 1], action_invalidate[2 * p + 1]));
+      store_even = store_even | ({DATA_BITS{store_pair[p]}} & changed_word(store[2 * p], action_set_hit[2 * p], action_clear_hit[2 * p],
+                                                                            action_set_aged[2 * p], action_invalidate[2 * p],
+                                                                            action_learn[2 * p], learn_word));
+      store_odd  = store_odd | ({DATA_BITS{store_pair[p]}} & changed_word(store[2 * p + 1], action_set_hit[2 * p + 1], action_clear_hit[2 * p + 1],
+                                                                          action_set_aged[2 * p + 1], action_invalidate[2 * p + 1],
+                                                                          action_learn[2 * p + 1], learn_word));
     end
   end
 
   assign write_load = write_next | reply_load;
 
+  logic [DATA_BITS-1:0] new_even;
+  logic [DATA_BITS-1:0] new_odd;
+
+  assign new_even = command_data[DATA_BITS-1:0];
+  assign new_odd  = command_pair_double ? command_data[WORD_BITS +: DATA_BITS] : command_data[DATA_BITS-1:0];
+
   always_comb begin
     if (source_command) begin
       write_even = command_data[WORD_BITS-1:0];
       write_odd  = command_pair_double ? command_data[2*WORD_BITS-1:WORD_BITS] : command_data[WORD_BITS-1:0];
-    end else if (source_learn) begin
-      write_even = WORD_BITS'(learn_word);
-      write_odd  = WORD_BITS'(learn_word);
     end else begin
       write_even = WORD_BITS'(store_even);
       write_odd  = WORD_BITS'(store_odd);
     end
   end
+
+  // ==========================================================================
+  // Conditional write
+  // ==========================================================================
+
+  // key bits of a word, by its type and half
+  localparam logic [DATA_BITS-1:0] MASK_MAC  = ((DATA_BITS'(1) << MAC_KEY_BITS) - 1'b1) << F_KEY;
+  localparam logic [DATA_BITS-1:0] MASK_IPV4 = ((DATA_BITS'(1) << IPV4_KEY_BITS) - 1'b1) << F_KEY;
+  localparam logic [DATA_BITS-1:0] MASK_LOW  = ((DATA_BITS'(1) << LOW_KEY_BITS) - 1'b1) << F_KEY;
+  localparam logic [DATA_BITS-1:0] MASK_HIGH = ((DATA_BITS'(1) << HIGH_KEY_BITS) - 1'b1) << F_KEY;
+
+  function automatic logic [DATA_BITS-1:0] key_mask(input logic [DATA_BITS-1:0] word);
+    if (word[F_TYPE +: 2] == TYPE_MAC) begin
+      key_mask = MASK_MAC;
+    end else if (word[F_TYPE +: 2] == TYPE_IPV4) begin
+      key_mask = MASK_IPV4;
+    end else if (word[F_HALF]) begin
+      key_mask = MASK_HIGH;
+    end else begin
+      key_mask = MASK_LOW;
+    end
+  endfunction
+
+  // stored word that holds the key of its new word
+  function automatic logic same_key(
+    input logic [DATA_BITS-1:0] stored,
+    input logic [DATA_BITS-1:0] written
+  );
+    same_key = (stored[F_TYPE +: 2] == written[F_TYPE +: 2])
+             & (stored[F_HALF] == written[F_HALF])
+             & (((stored ^ written) & key_mask(written)) == '0);
+  endfunction
+
+  logic even_addressed;
+  logic odd_addressed;
+  logic even_free;
+  logic odd_free;
+  logic even_held;
+  logic odd_held;
+
+  always_comb begin
+    even_addressed = 1'b0;
+    odd_addressed  = 1'b0;
+    even_free      = 1'b0;
+    odd_free       = 1'b0;
+    even_held      = 1'b0;
+    odd_held       = 1'b0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (command_pair[p]) begin
+        even_addressed = request_banks[2 * p];
+        odd_addressed  = request_banks[2 * p + 1];
+        even_free      = flag_free[2 * p];
+        odd_free       = flag_free[2 * p + 1];
+        even_held      = store_valid[2 * p] & ~flag_error[2 * p];
+        odd_held       = store_valid[2 * p + 1] & ~flag_error[2 * p + 1];
+      end
+    end
+  end
+
+  assign write_allowed = (~even_addressed | even_free | (even_held & same_key(store_even, new_even)))
+                       & (~odd_addressed | odd_free | (odd_held & same_key(store_odd, new_odd)));
 
   // ==========================================================================
   // Command results
@@ -885,8 +987,10 @@ module uft_maint
       mnt_status <= '0;
     end else if (start_command) begin
       mnt_status <= '0;
-    end else if (reply_load) begin
-      mnt_status <= {(flag_error & request_banks) != '0, (flag_corrected & request_banks) != '0};
+    end else if (decide & (op == OP_COMMAND)) begin
+      mnt_status <= {command_write_if & ~write_allowed,
+                     (flag_error & request_banks) != '0,
+                     (flag_corrected & request_banks) != '0};
     end
   end
 

@@ -48,6 +48,7 @@ package uft_pkg;
   localparam int F_HALF   = 5;
   localparam int F_KEY    = 6;
   localparam int F_MAC_DEST    = F_KEY + MAC_KEY_BITS;
+  localparam int F_AGED        = F_MAC_DEST + DEST_BITS;
   localparam int F_IPV4_INDEX  = F_KEY + IPV4_KEY_BITS;
   localparam int LOW_KEY_BITS  = DATA_BITS - F_KEY;
   localparam int HIGH_KEY_BITS = KEY_BITS - LOW_KEY_BITS;
@@ -70,7 +71,8 @@ package uft_pkg;
     MNT_READ_RAW  = 3'd1,
     MNT_WRITE     = 3'd2,
     MNT_WRITE_RAW = 3'd3,
-    MNT_SWEEP     = 3'd4
+    MNT_SWEEP     = 3'd4,
+    MNT_WRITE_IF  = 3'd5
   } mnt_op_e;
 
   // group events, one pulse each

@@ -267,7 +267,7 @@ module uft_top
 
   logic [GROUPS-1:0]                  mnt_done;
   logic [GROUPS-1:0][2*WORD_BITS-1:0] mnt_rdata;
-  logic [GROUPS-1:0][1:0]             mnt_status;
+  logic [GROUPS-1:0][2:0]             mnt_status;
   logic [GROUPS-1:0][EVENTS-1:0]      mnt_events;
   logic [GROUPS-1:0]                  mnt_init_done;
 
@@ -535,6 +535,7 @@ module uft_top
   logic                   status_error;
   logic                   status_corrected;
   logic                   status_uncorrectable;
+  logic                   status_refused;
   logic                   ecc_alarm;
 
   uft_command u_command (
@@ -550,6 +551,7 @@ module uft_top
     .status_error         (status_error),
     .status_corrected     (status_corrected),
     .status_uncorrectable (status_uncorrectable),
+    .status_refused       (status_refused),
     .ecc_alarm            (ecc_alarm),
     .init_done            (init_done),
     .map_groups           (map_groups),
@@ -603,6 +605,7 @@ module uft_top
     .status_error         (status_error),
     .status_corrected     (status_corrected),
     .status_uncorrectable (status_uncorrectable),
+    .status_refused       (status_refused),
     .request_toggle       (request_toggle),
     .held_command         (held_command),
     .held_address         (held_address),

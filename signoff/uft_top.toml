@@ -335,7 +335,7 @@ reason = "the held command words stay still until the synchronized request toggl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_command.read_data", "u_command.status_corrected", "u_command.status_error",
-          "u_command.status_uncorrectable"]
+          "u_command.status_uncorrectable", "u_command.status_refused"]
 to     = ["u_ahb.ahb_hrdata"]
 reason = "read data and status stay still from before the acknowledge toggle until the next command"
 
