@@ -72,6 +72,21 @@ set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -max 300 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0   [get_ports {scan_out[19]}]
 
+# ---------------------------------------------------------------- maintenance dispatch
+
+# The dispatch loads its learn and command words one cycle before it raises a
+# group's valid and holds them while that valid is up, so a group takes them
+# at the second edge after they change. The dispatch unit bench asserts this
+# in every cycle. The valids and readies stay single-cycle paths.
+set dispatch_words [get_cells {u_dispatch.mnt_learn_key* u_dispatch.mnt_learn_dest* u_dispatch.mnt_learn_rows*
+                               u_dispatch.mnt_cmd_op* u_dispatch.mnt_cmd_bank* u_dispatch.mnt_cmd_row*
+                               u_dispatch.mnt_cmd_double* u_dispatch.mnt_cmd_data*}]
+set group_words    [get_pins {u_group*/mnt_learn_key* u_group*/mnt_learn_dest* u_group*/mnt_learn_rows*
+                              u_group*/mnt_cmd_op* u_group*/mnt_cmd_bank* u_group*/mnt_cmd_row*
+                              u_group*/mnt_cmd_double* u_group*/mnt_cmd_data*}]
+set_multicycle_path 2 -setup -from $dispatch_words -through $group_words
+set_multicycle_path 1 -hold  -from $dispatch_words -through $group_words
+
 # ---------------------------------------------------------------- crossings
 
 source [file join [file dirname [info script]] uft_top_crossings.sdc]

@@ -44,25 +44,30 @@ module uft_dispatch
   // Learn dispatch
   // ---------------------------------------------------------------------------
 
-  // A group's ready only clears its valid. It arrives late from across the
-  // die, so it is kept off the learn pipeline, and a learn leaves one cycle
-  // after the previous one was taken.
-  assign learn_accept = ~|mnt_learn_valid;
+  // The words are loaded one cycle before a group's valid rises and stay
+  // still while it is up, so the paths from them to the groups are timed as
+  // two-cycle paths. A group's ready only clears its valid, and it arrives
+  // late from across the die, so it is kept off the learn pipeline.
+  logic       learn_launch;
+  logic [1:0] launch_group;
+
+  assign learn_accept = ~|mnt_learn_valid & ~learn_launch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      learn_launch    <= 1'b0;
       mnt_learn_valid <= '0;
-    end else if (learn_accept) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        mnt_learn_valid[g] <= learn_valid & (learn_group == g[1:0]);
-      end
     end else begin
-      mnt_learn_valid <= mnt_learn_valid & ~mnt_learn_ready;
+      learn_launch <= learn_accept & learn_valid;
+      for (int g = 0; g < GROUPS; g++) begin
+        mnt_learn_valid[g] <= (learn_launch & (launch_group == g[1:0])) | (mnt_learn_valid[g] & ~mnt_learn_ready[g]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (learn_accept & learn_valid) begin
+      launch_group   <= learn_group;
       mnt_learn_key  <= learn_key;
       mnt_learn_dest <= learn_dest;
       mnt_learn_rows <= learn_rows;
@@ -73,25 +78,34 @@ module uft_dispatch
   // Table command dispatch
   // ---------------------------------------------------------------------------
 
+  logic              command_launch;
+  logic [GROUPS-1:0] command_targets;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mnt_cmd_valid <= '0;
-    end else if (command_start) begin
-      mnt_cmd_valid <= command_groups;
+      command_launch <= 1'b0;
+      mnt_cmd_valid  <= '0;
     end else begin
-      mnt_cmd_valid <= mnt_cmd_valid & ~mnt_cmd_ready;
+      command_launch <= command_start;
+      if (command_launch) begin
+        mnt_cmd_valid <= command_targets;
+      end else begin
+        mnt_cmd_valid <= mnt_cmd_valid & ~mnt_cmd_ready;
+      end
     end
   end
 
   // The data words are registered here, in the strip between the groups, and
-  // not driven from the command unit at the west end of the die.
+  // not driven from the command unit at the west end of the die. They change
+  // only at a command start, one cycle before the valid rises.
   always_ff @(posedge clk) begin
     if (command_start) begin
-      mnt_cmd_op     <= command_op;
-      mnt_cmd_bank   <= command_bank;
-      mnt_cmd_row    <= command_row;
-      mnt_cmd_double <= command_double;
-      mnt_cmd_data   <= command_data;
+      command_targets <= command_groups;
+      mnt_cmd_op      <= command_op;
+      mnt_cmd_bank    <= command_bank;
+      mnt_cmd_row     <= command_row;
+      mnt_cmd_double  <= command_double;
+      mnt_cmd_data    <= command_data;
     end
   end
 
