@@ -53,7 +53,9 @@
       "+test=entries",
       "+test=flood",
       "+test=learn",
-      "+test=registers"
+      "+test=registers",
+      "+test=write_if",
+      "+test=age_copies"
     ],
     "data": [
       "tests/cases"

@@ -31,12 +31,18 @@ F_HIT = 4
 F_HALF = 5
 F_KEY = 6
 F_MAC_DEST = 66
+F_AGED = 82
 F_IPV4_INDEX = 50
 F_HIGH_INDEX = 36
 LOW_KEY_BITS = DATA_BITS - F_KEY
 HIGH_KEY_BITS = 144 - LOW_KEY_BITS
 
 DATA_MASK = (1 << DATA_BITS) - 1
+
+STATUS_COMMAND_ERROR = 1 << 3
+STATUS_CORRECTED = 1 << 4
+STATUS_UNCORRECTABLE = 1 << 5
+STATUS_REFUSED = 1 << 6
 
 COUNTERS = ("learn_added", "learn_updated", "learn_static", "bucket_full",
             "refresh_done", "refresh_dropped", "ecc_corrected",
@@ -144,8 +150,16 @@ def header(key_type, static, hit, half):
     return 1 | (key_type << F_TYPE) | (static << F_STATIC) | (hit << F_HIT) | (half << F_HALF)
 
 
-def mac_entry(key, dest, static=0, hit=1):
-    return header(TYPE_MAC, static, hit, 0) | (mask_key(TYPE_MAC, key) << F_KEY) | ((dest & 0xFFFF) << F_MAC_DEST)
+def mac_entry(key, dest, static=0, hit=1, aged=0):
+    return (header(TYPE_MAC, static, hit, 0) | (mask_key(TYPE_MAC, key) << F_KEY) | ((dest & 0xFFFF) << F_MAC_DEST)
+            | (aged << F_AGED))
+
+
+def key_field_width(key_type, half):
+    """Key bits that TABLE_WRITE_IF compares, from bit F_KEY up."""
+    if key_type in (TYPE_MAC, TYPE_IPV4):
+        return KEY_WIDTH[key_type]
+    return HIGH_KEY_BITS if half else LOW_KEY_BITS
 
 
 def ipv4_entry(key, index, static=0, hit=0):
@@ -187,6 +201,7 @@ class UftModel:
         self.refresh_queue = [[] for _ in range(GROUPS)]
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.alarm = False
+        self.status = 0
 
     # addressing
     def place(self, key_type, key):
@@ -198,6 +213,11 @@ class UftModel:
 
     def write_data(self, group, bank, row, data):
         self.words[group][bank][row] = encode(data)
+
+    def invalidate(self, group, bank, row, data):
+        """Clears the valid bit and keeps the other bits. The interface leaves them open, so a
+        design may write the encoded invalid word instead."""
+        self.write_data(group, bank, row, data & ~1)
 
     # lookup
     def _single_match(self, data, key_type, key):
@@ -266,24 +286,35 @@ class UftModel:
             self._uncorrectable()
             return
         if data & 1 and field(data, F_TYPE, 2) == TYPE_MAC and not field(data, F_STATIC, 1):
-            self.write_data(group, bank, row, data | (1 << F_HIT))
+            self.write_data(group, bank, row, (data | (1 << F_HIT)) & ~(1 << F_AGED))
             self.counters["refresh_done"] += 1
 
     # learn
     def learn(self, key, dest):
+        """A static copy stays and every dynamic copy goes. Without a static copy the lowest
+        dynamic copy is rewritten and the others go. Otherwise the lowest free bank is taken."""
         key = mask_key(TYPE_MAC, key)
         group, rows = self.place(TYPE_MAC, key)
         decoded = [self.read(group, bank, rows[bank // 2]) for bank in range(BANKS)]
         for bad in (bad for _, _, bad in decoded if bad):
             self._uncorrectable()
-        for bank, (data, _, bad) in enumerate(decoded):
-            if not bad and self._single_match(data, TYPE_MAC, key):
-                if field(data, F_STATIC, 1):
-                    self.counters["learn_static"] += 1
-                    return "static", group, bank, rows[bank // 2]
-                self.write_data(group, bank, rows[bank // 2], mac_entry(key, dest, 0, 1))
-                self.counters["learn_updated"] += 1
-                return "updated", group, bank, rows[bank // 2]
+        copies = [bank for bank, (data, _, bad) in enumerate(decoded)
+                  if not bad and self._single_match(data, TYPE_MAC, key)]
+        static = [bank for bank in copies if field(decoded[bank][0], F_STATIC, 1)]
+        dynamic = [bank for bank in copies if bank not in static]
+        if copies:
+            kept = None if static else dynamic[0]
+            for bank in dynamic:
+                row = rows[bank // 2]
+                if bank == kept:
+                    self.write_data(group, bank, row, mac_entry(key, dest, 0, 1))
+                else:
+                    self.invalidate(group, bank, row, decoded[bank][0])
+            if static:
+                self.counters["learn_static"] += 1
+                return "static", group, static[0], rows[static[0] // 2]
+            self.counters["learn_updated"] += 1
+            return "updated", group, kept, rows[kept // 2]
         for bank, (data, _, bad) in enumerate(decoded):
             if not bad and not data & 1:
                 self.write_data(group, bank, rows[bank // 2], mac_entry(key, dest, 0, 1))
@@ -300,9 +331,12 @@ class UftModel:
                 self._uncorrectable()
                 continue
             changed = corrected
+            # two-bit age of a dynamic MAC entry: hit 0, then aged 1, then invalid
             if data & 1 and field(data, F_TYPE, 2) == TYPE_MAC and not field(data, F_STATIC, 1):
                 if field(data, F_HIT, 1):
-                    data &= ~(1 << F_HIT)
+                    data &= ~((1 << F_HIT) | (1 << F_AGED))
+                elif not field(data, F_AGED, 1):
+                    data |= 1 << F_AGED
                 else:
                     data &= ~1
                     self.counters["aged_out"] += 1
@@ -321,6 +355,63 @@ class UftModel:
     def _uncorrectable(self):
         self.counters["ecc_uncorrectable"] += 1
         self.alarm = True
+
+    # table commands, each of which sets STATUS bits 3 to 6 afresh
+    def _addressed(self, bank, double):
+        if double and bank % 2:
+            self.status = STATUS_COMMAND_ERROR
+            return None
+        return [bank, bank + 1] if double else [bank]
+
+    def _read_status(self, words):
+        for bad in (bad for _, _, bad in words if bad):
+            self._uncorrectable()
+        if any(bad for _, _, bad in words):
+            return STATUS_UNCORRECTABLE
+        return STATUS_CORRECTED if any(corrected for _, corrected, _ in words) else 0
+
+    def table_read(self, group, bank, row, double=False):
+        banks = self._addressed(bank, double)
+        if banks is None:
+            return None
+        words = [self.read(group, index, row) for index in banks]
+        self.status = self._read_status(words)
+        return [data for data, _, _ in words]
+
+    def table_write(self, group, bank, row, first, second=None):
+        banks = self._addressed(bank, second is not None)
+        if banks is None:
+            return
+        for index, data in zip(banks, (first, second)):
+            self.write_data(group, index, row, data)
+        self.status = 0
+
+    def table_write_if(self, group, bank, row, first, second=None):
+        """Writes only if every addressed word is free or holds the key of its new word, in type,
+        half and key bits. A new word with valid 0 therefore deletes only its own key."""
+        banks = self._addressed(bank, second is not None)
+        if banks is None:
+            return False
+        words = [self.read(group, index, row) for index in banks]
+        self.status = self._read_status(words)
+        allowed = True
+        for (data, _, bad), new in zip(words, (first, second)):
+            if bad:
+                allowed = False
+            elif data & 1:
+                key_type, half = field(new, F_TYPE, 2), field(new, F_HALF, 1)
+                width = key_field_width(key_type, half)
+                allowed &= (field(data, F_TYPE, 2) == key_type and field(data, F_HALF, 1) == half
+                            and field(data, F_KEY, width) == field(new, F_KEY, width))
+        if not allowed:
+            self.status |= STATUS_REFUSED
+            return False
+        for index, data in zip(banks, (first, second)):
+            self.write_data(group, index, row, data)
+        return True
+
+    def other_command(self):
+        self.status = 0
 
     # reset
     def core_reset(self):

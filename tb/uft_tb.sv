@@ -26,10 +26,19 @@ module uft_tb;
   localparam int STATION_PERIOD    = 1100;
   localparam int FAIL_PRINT_LIMIT  = 60;
 
+  // Copies run: a row step every 24 cycles gives a pass of T = 6144 cycles, and the stations
+  // send every 0.9 T. Visits are located to within one lookup period, well inside the margin.
+  localparam int COPY_AGE_INTERVAL = 24;
+  localparam int COPY_PASS         = ROWS * COPY_AGE_INTERVAL;
+  localparam int COPY_FRAME_PERIOD = COPY_PASS * 9 / 10;
+  localparam int COPY_POLL         = 32;
+  localparam int COPY_MARGIN       = 4 * COPY_AGE_INTERVAL;
+
   localparam int CHECK_NONE    = 0;
   localparam int CHECK_EXACT   = 1;
   localparam int CHECK_LOOSE   = 2;
   localparam int CHECK_STATION = 3;
+  localparam int CHECK_ABSENT  = 4;
 
   localparam int TRAFFIC_OFF   = 0;
   localparam int TRAFFIC_MIX   = 1;
@@ -239,6 +248,8 @@ module uft_tb;
 
   word_t       model_word [GROUPS][BANKS][ROWS];
   bit          word_unknown [GROUPS][BANKS][ROWS];
+  word_t       cleared_word [GROUPS][BANKS][ROWS];
+  bit          cleared [GROUPS][BANKS][ROWS];
   logic [63:0] model_result [RESULTS];
   bit          result_known [RESULTS];
   logic [1:0]  model_map [MAP_SIZE];
@@ -258,6 +269,7 @@ module uft_tb;
         for (int row = 0; row < ROWS; row++) begin
           model_word[group][bank][row] = invalid_word();
           word_unknown[group][bank][row] = 1'b0;
+          cleared[group][bank][row] = 1'b0;
         end
       end
       refresh_queue[group].delete();
@@ -396,6 +408,7 @@ module uft_tb;
           model_alarm = 1'b1;
         end else if (word.data[F_VALID] && word.data[F_TYPE +: 2] == TYPE_MAC && !word.data[F_STATIC]) begin
           word.data[F_HIT] = 1'b1;
+          word.data[F_AGED] = 1'b0;
           model_word[group][entry.bank][entry.row] = encode(word.data);
           model_counter[CNT_REFRESH_DONE]++;
         end
@@ -405,34 +418,77 @@ module uft_tb;
 
   typedef enum int {LEARN_ADDED, LEARN_UPDATED, LEARN_STATIC, LEARN_FULL} learn_outcome_e;
 
+  // The interface does not say what an invalidated word holds beside valid 0. The reference
+  // keeps the other bits, and a read that shows the encoded invalid word instead is taken as
+  // long as the word has not been written since.
+  function automatic void model_invalidate(input int group, input int bank, input int row, input data_t data);
+    data[F_VALID] = 1'b0;
+    model_word[group][bank][row] = encode(data);
+    cleared_word[group][bank][row] = model_word[group][bank][row];
+    cleared[group][bank][row] = 1'b1;
+  endfunction
+
+  function automatic void take_cleared(input int group, input int bank, input int row, input word_t seen);
+    if (cleared[group][bank][row] && model_word[group][bank][row] === cleared_word[group][bank][row] &&
+        seen === invalid_word()) begin
+      model_word[group][bank][row] = seen;
+    end
+  endfunction
+
+  // Every copy of the key in the bucket is found first. A static copy stays and every dynamic
+  // one goes. Without a static copy the lowest dynamic one is rewritten and the others go.
   function automatic learn_outcome_e model_learn(input key_t key_data, input logic [15:0] dest,
                                                  output int group, output int bank);
     key_t key;
     hash_t hash;
     decoded_t word [BANKS];
+    bit copy [BANKS];
+    int first_static;
+    int first_dynamic;
     logic [7:0] row;
     key = mask_key(TYPE_MAC, key_data);
     hash = hash_key(TYPE_MAC, key);
     group = model_map[map_index(TYPE_MAC, hash)];
+    first_static = -1;
+    first_dynamic = -1;
     for (int index = 0; index < BANKS; index++) begin
       word[index] = decode(model_word[group][index][pair_row(hash, index / 2)]);
       if (word[index].uncorrectable) begin
         model_counter[CNT_UNCORRECTABLE]++;
         model_alarm = 1'b1;
       end
-    end
-    for (bank = 0; bank < BANKS; bank++) begin
-      row = pair_row(hash, bank / 2);
-      if (!word[bank].uncorrectable && single_match(word[bank].data, TYPE_MAC, key)) begin
-        if (word[bank].data[F_STATIC]) begin
-          model_counter[CNT_LEARN_STATIC]++;
-          return LEARN_STATIC;
-        end
-        model_word[group][bank][row] = encode(mac_entry(key, dest, 1'b0, 1'b1));
-        model_counter[CNT_LEARN_UPDATED]++;
-        return LEARN_UPDATED;
+      copy[index] = !word[index].uncorrectable && single_match(word[index].data, TYPE_MAC, key);
+      if (copy[index] && word[index].data[F_STATIC] && first_static < 0) begin
+        first_static = index;
+      end else if (copy[index] && !word[index].data[F_STATIC] && first_dynamic < 0) begin
+        first_dynamic = index;
       end
     end
+
+    // copies
+    if (first_static >= 0 || first_dynamic >= 0) begin
+      for (int index = 0; index < BANKS; index++) begin
+        row = pair_row(hash, index / 2);
+        if (!copy[index] || word[index].data[F_STATIC]) begin
+          continue;
+        end
+        if (first_static < 0 && index == first_dynamic) begin
+          model_word[group][index][row] = encode(mac_entry(key, dest, 1'b0, 1'b1));
+        end else begin
+          model_invalidate(group, index, row, word[index].data);
+        end
+      end
+      if (first_static >= 0) begin
+        bank = first_static;
+        model_counter[CNT_LEARN_STATIC]++;
+        return LEARN_STATIC;
+      end
+      bank = first_dynamic;
+      model_counter[CNT_LEARN_UPDATED]++;
+      return LEARN_UPDATED;
+    end
+
+    // lowest free bank
     for (bank = 0; bank < BANKS; bank++) begin
       row = pair_row(hash, bank / 2);
       if (!word[bank].uncorrectable && !word[bank].data[F_VALID]) begin
@@ -462,12 +518,17 @@ module uft_tb;
           if (word.corrected) begin
             model_counter[CNT_ECC_CORRECTED]++;
           end
+          // two-bit age of a dynamic MAC entry, hit then aged
           if (word.data[F_VALID] && word.data[F_TYPE +: 2] == TYPE_MAC && !word.data[F_STATIC]) begin
             if (word.data[F_HIT]) begin
               word.data[F_HIT] = 1'b0;
+              word.data[F_AGED] = 1'b0;
+            end else if (!word.data[F_AGED]) begin
+              word.data[F_AGED] = 1'b1;
             end else begin
-              word.data[F_VALID] = 1'b0;
+              model_invalidate(group, bank, row, word.data);
               model_counter[CNT_AGED_OUT]++;
+              continue;
             end
             changed = 1'b1;
           end
@@ -865,13 +926,15 @@ module uft_tb;
       end
       CHECK_LOOSE:   match = loose_match(entry, 1'b0);
       CHECK_STATION: match = loose_match(entry, 1'b1);
+      CHECK_ABSENT:  match = res_hit === 1'b0 && res_error === 1'b0 && res_data === 64'h0;
       default:       match = !$isunknown({res_hit, res_error});
     endcase
     if (!match) begin
       fail($sformatf("lookup tag %02h type %0d key %036h group %0d: expected hit %b error %b data %016h%s, seen hit %b error %b data %016h",
                      entry.tag, entry.key_type, mask_key(entry.key_type, entry.key_data), entry.group,
                      entry.hit, entry.error, entry.data,
-                     pick(entry.check == CHECK_EXACT, "", pick(entry.check == CHECK_STATION, " (station, hit bit free)", " (or a miss, hit bit free)")),
+                     pick(entry.check == CHECK_EXACT, "", pick(entry.check == CHECK_STATION, " (station, hit bit free)",
+                          pick(entry.check == CHECK_ABSENT, " (a miss)", " (or a miss, hit bit free)"))),
                      res_hit, res_error, res_data));
     end
     if (entry.record) begin
@@ -1037,6 +1100,7 @@ module uft_tb;
   longint       command_started;
   logic [255:0] command_response_data;
   logic [31:0]  command_response_status;
+  logic [255:0] last_table_read;
 
   // Read-back form of a word: its corrected data bits with the check byte stored for them.
   function automatic word_t read_back_form(input word_t stored);
@@ -1067,6 +1131,10 @@ module uft_tb;
   bit workload_cpu_done = 1'b0;
   bit init_read_done = 1'b0;
   int init_probe [GROUPS];
+
+  // station and issue cycle of each lookup of the copies run, in issue order
+  int     copy_poll_station [$];
+  longint copy_poll_cycle [$];
 
   // ==========================================================================
   // Sequences
@@ -1196,6 +1264,10 @@ module uft_tb;
         seen.data = '0;
       end else begin
         seen = observed_queue.pop_front();
+      end
+      model_counter[CNT_LOOKUPS]++;
+      if (seen.hit === 1'b1) begin
+        model_counter[CNT_HITS]++;
       end
     endtask
 
@@ -1410,6 +1482,11 @@ module uft_tb;
       decoded_t second;
       command(CMD_TABLE_READ, double_entry, table_address(group, bank, row), '0, 0, double_entry ? 8 : 4,
               rdata, status);
+      last_table_read = rdata;
+      take_cleared(group, bank, row, rdata[127:0]);
+      if (double_entry) begin
+        take_cleared(group, bank + 1, row, rdata[255:128]);
+      end
       first = decode(model_word[group][bank][row]);
       second = double_entry ? decode(model_word[group][bank + 1][row]) : '0;
       if (first.uncorrectable) begin
@@ -1438,6 +1515,7 @@ module uft_tb;
     task automatic check_raw_read(input int group, input int bank, input int row);
       word_t word;
       cpu_raw_read(group, bank, row, word);
+      take_cleared(group, bank, row, word);
       expect_equal($sformatf("TABLE_READ_RAW g%0d b%0d r%02h", group, bank, row), word,
                    model_word[group][bank][row]);
     endtask
@@ -1755,12 +1833,14 @@ module uft_tb;
     endtask
 
     // An entry that aging or learning may have changed is looked up once, and its result is taken
-    // into the reference after it is checked for plausibility and against the stored word.
+    // into the reference after it is checked for plausibility and against the stored word. The
+    // aged bit of an entry with hit 0 shows only in the word, so that word is always read.
     task automatic settle_pool(input int raw_checks);
       observed_t seen;
       int bank;
       logic [7:0] row;
       int checked;
+      word_t word;
       checked = 0;
       for (int index = 0; index < pool.size(); index++) begin
         if (!pool[index].unsettled) begin
@@ -1781,7 +1861,14 @@ module uft_tb;
                                                                        seen.data[17]));
           word_unknown[pool[index].group][bank][row] = 1'b0;
           pool[index].bank = bank;
-          if (checked < raw_checks) begin
+          if (seen.data[17] === 1'b0) begin
+            cpu_raw_read(pool[index].group, bank, row, word);
+            if (word === encode(mac_entry(pool[index].key, pool[index].dest, 1'b0, 1'b0, 1'b1))) begin
+              model_word[pool[index].group][bank][row] = word;
+            end
+            expect_equal($sformatf("TABLE_READ_RAW g%0d b%0d r%02h", pool[index].group, bank, row), word,
+                         model_word[pool[index].group][bank][row]);
+          end else if (checked < raw_checks) begin
             check_raw_read(pool[index].group, bank, row);
             checked++;
           end
@@ -2405,6 +2492,133 @@ module uft_tb;
       end
     endtask
 
+    // TABLE_READ of a MAC word against the reference and against its expected age, given as
+    // {hit, aged}, or -1 for an invalidated word.
+    task automatic check_age(input string label, input int group, input int bank, input logic [7:0] row,
+                             input int expected);
+      check_table_read(group, bank, row);
+      if (expected < 0) begin
+        expect_equal({label, ": valid"}, last_table_read[F_VALID], 1'b0);
+      end else begin
+        expect_equal({label, ": valid, hit and aged"},
+                     {last_table_read[F_VALID], last_table_read[F_HIT], last_table_read[F_AGED]},
+                     {1'b1, expected[1:0]});
+      end
+    endtask
+
+    task automatic check_age_lookup(input string label, input key_t key, input int expected);
+      observed_t seen;
+      observe_lookup(TYPE_MAC, key, seen);
+      if (expected < 0) begin
+        expect_equal({label, ": lookup hit"}, seen.hit, 1'b0);
+      end else begin
+        expect_equal({label, ": lookup hit and res_data bit 17"}, {seen.hit, seen.data[17]}, {1'b1, expected[1]});
+      end
+      check_lookup(TYPE_MAC, key);
+    endtask
+
+    // Dynamic MAC entries in every age state, one of them learned, pass three SWEEPs, with a
+    // source refresh and a learn before the first and the third. Static MAC entries with the
+    // aged bit set and dynamic host and exact-match entries keep their words, while a dynamic
+    // MAC entry written into the row of each of them ages out.
+    task automatic age_table();
+      key_t mac [8];
+      int mac_group [8];
+      int mac_bank [8];
+      int start_age [8] = '{2, 3, 0, 1, 1, 1, 3, 1};
+      bit mac_static [8] = '{0, 0, 0, 0, 0, 0, 1, 1};
+      int age_after [3][8] = '{'{0, 0, 1, -1, 0, 0, 3, 1},
+                                '{1, 1, -1, -1, 1, 1, 3, 1},
+                                '{-1, -1, -1, -1, 0, 0, 3, 1}};
+      logic [1:0] host_kind [6] = '{TYPE_IPV4, TYPE_IPV4, TYPE_IPV6, TYPE_IPV6, TYPE_EXACT, TYPE_EXACT};
+      key_t host_key [6];
+      int host_group [6];
+      int host_bank [6];
+      int neighbor_bank [6];
+      int neighbor_after [3] = '{0, 1, -1};
+      int index;
+      logic [7:0] row;
+      key_t source;
+      string label;
+
+      // MAC entries
+      for (int entry = 0; entry < 8; entry++) begin
+        mac_group[entry] = entry % GROUPS;
+        mac[entry] = find_key(TYPE_MAC, mac_group[entry]);
+        mac_bank[entry] = model_free_bank(TYPE_MAC, mac[entry], 0);
+        if (entry == 0) begin
+          learn(mac[entry], 16'h5A00);
+          settle(60);
+        end else begin
+          cpu_table_write(mac_group[entry], mac_bank[entry], entry_row(TYPE_MAC, mac[entry], mac_bank[entry]),
+                          mac_entry(mac[entry], 16'h5A00 + entry, mac_static[entry], start_age[entry] / 2,
+                                    start_age[entry] % 2));
+        end
+        check_age($sformatf("MAC entry %0d as written", entry), mac_group[entry], mac_bank[entry],
+                  entry_row(TYPE_MAC, mac[entry], mac_bank[entry]), start_age[entry]);
+      end
+
+      // host and exact-match entries, each with a MAC neighbour in its row
+      for (int entry = 0; entry < 6; entry++) begin
+        host_key[entry] = find_key(host_kind[entry], entry % GROUPS);
+        new_result(index);
+        place_entry(host_kind[entry], host_key[entry], 1'b0, entry % 2, index[15:0], host_group[entry],
+                    host_bank[entry]);
+        row = entry_row(host_kind[entry], host_key[entry], host_bank[entry]);
+        neighbor_bank[entry] = -1;
+        for (int bank = BANKS - 1; bank >= 0; bank--) begin
+          if (bank / 2 != host_bank[entry] / 2 && !word_unknown[host_group[entry]][bank][row] &&
+              model_word[host_group[entry]][bank][row] == invalid_word()) begin
+            neighbor_bank[entry] = bank;
+          end
+        end
+        if (neighbor_bank[entry] < 0) begin
+          fail($sformatf("bench: no free bank in row %02h of group %0d", row, host_group[entry]));
+          return;
+        end
+        cpu_table_write(host_group[entry], neighbor_bank[entry], row,
+                        mac_entry(random_key(TYPE_MAC), 16'(random32()), 1'b0, 1'b1));
+      end
+
+      for (int pass = 1; pass <= 3; pass++) begin
+        // a refresh and a learn make an aged entry fresh
+        if (pass != 2) begin
+          source = mac[4];
+          source[MAC_SOURCE_BIT] = 1'b1;
+          lookup(TYPE_MAC, source);
+          learn(mac[5], 16'h5B00 + pass);
+          settle(80);
+          for (int entry = 4; entry <= 5; entry++) begin
+            check_age($sformatf("MAC entry %0d before pass %0d", entry, pass), mac_group[entry], mac_bank[entry],
+                      entry_row(TYPE_MAC, mac[entry], mac_bank[entry]), 2);
+          end
+        end
+        sweep_pass();
+
+        for (int entry = 0; entry < 8; entry++) begin
+          label = $sformatf("MAC entry %0d after pass %0d", entry, pass);
+          check_age(label, mac_group[entry], mac_bank[entry], entry_row(TYPE_MAC, mac[entry], mac_bank[entry]),
+                    age_after[pass - 1][entry]);
+          check_age_lookup(label, mac[entry], age_after[pass - 1][entry]);
+        end
+        for (int entry = 0; entry < 6; entry++) begin
+          label = $sformatf("%s entry %0d after pass %0d", pick(is_double(host_kind[entry]), "double", "IPv4"), entry,
+                           pass);
+          row = entry_row(host_kind[entry], host_key[entry], host_bank[entry]);
+          check_table_read(host_group[entry], host_bank[entry], row, is_double(host_kind[entry]));
+          expect_equal({label, ": valid and hit"}, {last_table_read[F_VALID], last_table_read[F_HIT]},
+                       {1'b1, 1'(entry % 2)});
+          if (is_double(host_kind[entry])) begin
+            expect_equal({label, ": valid and hit of the second word"},
+                         {last_table_read[128 + F_VALID], last_table_read[128 + F_HIT]}, {1'b1, 1'(entry % 2)});
+          end
+          check_lookup(host_kind[entry], host_key[entry]);
+          check_age({label, ", MAC neighbour"}, host_group[entry], neighbor_bank[entry], row,
+                    neighbor_after[pass - 1]);
+        end
+      end
+    endtask
+
     task automatic run_aging();
       key_t refreshed;
       key_t unrefreshed;
@@ -2423,7 +2637,7 @@ module uft_tb;
       age_every_bank();
       check_counters("after aging every bank");
 
-      // refresh learns keep an entry alive, without them it ends after two passes
+      // refresh learns keep an entry alive, without them it leaves at the third pass
       phase_name = "refresh learns";
       refreshed = find_key(TYPE_MAC, 2);
       unrefreshed = find_key(TYPE_MAC, 2);
@@ -2469,6 +2683,10 @@ module uft_tb;
       check_lookup(TYPE_MAC, source);
       settle(80);
       check_counters("after a source refresh");
+
+      phase_name = "age table";
+      age_table();
+      check_counters("after the age table");
 
       phase_name = "refresh after an error";
       refresh_after_error(1);
@@ -2943,6 +3161,130 @@ module uft_tb;
       check_lookup(TYPE_MAC, newcomer);
     endtask
 
+    // A MAC key of the group whose bucket is free in every bank.
+    function automatic key_t find_free_bucket(input int group);
+      key_t key;
+      hash_t hash;
+      logic [7:0] row;
+      bit taken;
+      for (int attempt = 0; attempt < 2000; attempt++) begin
+        key = find_key(TYPE_MAC, group);
+        hash = hash_key(TYPE_MAC, key);
+        taken = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          row = pair_row(hash, bank / 2);
+          taken |= word_unknown[group][bank][row] || model_word[group][bank][row] != invalid_word();
+        end
+        if (!taken) begin
+          return key;
+        end
+      end
+      fail($sformatf("bench: no MAC key of group %0d with a free bucket", group));
+      return key;
+    endfunction
+
+    task automatic expect_copy(input string label, input key_t key, input int bank, input bit is_static,
+                               input logic [15:0] dest);
+      observed_t seen;
+      observe_lookup(TYPE_MAC, key, seen);
+      expect_equal({label, ": lookup hit, bank, static and destination"},
+                   {seen.hit, seen.data[23:20], seen.data[16], seen.data[15:0]}, {1'b1, 4'(bank), is_static, dest});
+      check_lookup(TYPE_MAC, key);
+    endtask
+
+    // TABLE_READ against the reference, then the fields that the learn rules set.
+    task automatic expect_mac_word(input string label, input int group, input int bank, input key_t key,
+                                   input bit valid, input logic [15:0] dest = '0, input bit check_fields = 1'b0);
+      check_table_read(group, bank, entry_row(TYPE_MAC, key, bank));
+      expect_equal($sformatf("%s: valid in bank %0d", label, bank), last_table_read[F_VALID], valid);
+      if (check_fields) begin
+        expect_equal($sformatf("%s: destination, hit and aged in bank %0d", label, bank),
+                     {last_table_read[F_MAC_DEST +: 16], last_table_read[F_HIT], last_table_read[F_AGED]},
+                     {dest, 1'b1, 1'b0});
+      end
+    endtask
+
+    task automatic learn_counted(input string label, input key_t key, input logic [15:0] dest, input int counter);
+      logic [31:0] first;
+      logic [31:0] last;
+      cpu_counter_read(counter, first);
+      learn(key, dest);
+      settle(60);
+      cpu_counter_read(counter, last);
+      expect_equal($sformatf("%s: counter %0d step", label, counter), last - first, 1);
+    endtask
+
+    // CPU writes put copies of a learned key into its bucket, and the next learn meets them. A
+    // static copy stays and every dynamic one is invalidated. Without a static copy the lowest
+    // dynamic copy is rewritten and the others are invalidated.
+    task automatic learn_copies();
+      key_t key;
+      string label;
+
+      label = "learned copy under a static one";
+      key = find_free_bucket(0);
+      learn(key, 16'hA001);
+      settle(60);
+      cpu_table_write(0, 5, entry_row(TYPE_MAC, key, 5), mac_entry(key, 16'hA0F5, 1'b1, 1'b0));
+      expect_copy(label, key, 0, 1'b0, 16'hA001);
+      learn_counted(label, key, 16'hA002, CNT_LEARN_STATIC);
+      expect_mac_word(label, 0, 0, key, 1'b0);
+      expect_mac_word(label, 0, 5, key, 1'b1);
+      expect_copy(label, key, 5, 1'b1, 16'hA0F5);
+      learn_counted({label, ", learned again"}, key, 16'hA003, CNT_LEARN_STATIC);
+      expect_copy({label, ", learned again"}, key, 5, 1'b1, 16'hA0F5);
+
+      label = "learned copy over a static one";
+      key = find_free_bucket(1);
+      fill_bucket(TYPE_MAC, key, 0, 2);
+      learn(key, 16'hB001);
+      settle(60);
+      cpu_table_write(1, 1, entry_row(TYPE_MAC, key, 1), mac_entry(key, 16'hB0F1, 1'b1, 1'b1));
+      expect_copy(label, key, 1, 1'b1, 16'hB0F1);
+      learn_counted(label, key, 16'hB002, CNT_LEARN_STATIC);
+      expect_mac_word(label, 1, 3, key, 1'b0);
+      expect_mac_word(label, 1, 1, key, 1'b1);
+      expect_copy(label, key, 1, 1'b1, 16'hB0F1);
+
+      label = "learned copy under a dynamic one";
+      key = find_free_bucket(2);
+      learn(key, 16'hC001);
+      settle(60);
+      cpu_table_write(2, 6, entry_row(TYPE_MAC, key, 6), mac_entry(key, 16'hC0F6, 1'b0, 1'b0, 1'b1));
+      expect_copy(label, key, 0, 1'b0, 16'hC001);
+      learn_counted(label, key, 16'hC002, CNT_LEARN_UPDATED);
+      expect_mac_word(label, 2, 0, key, 1'b1, 16'hC002, 1'b1);
+      expect_mac_word(label, 2, 6, key, 1'b0);
+      expect_copy(label, key, 0, 1'b0, 16'hC002);
+      learn_counted({label, ", learned again"}, key, 16'hC003, CNT_LEARN_UPDATED);
+      expect_copy({label, ", learned again"}, key, 0, 1'b0, 16'hC003);
+
+      label = "learned copy over a dynamic one";
+      key = find_free_bucket(3);
+      fill_bucket(TYPE_MAC, key, 0, 3);
+      learn(key, 16'hD001);
+      settle(60);
+      cpu_table_write(3, 2, entry_row(TYPE_MAC, key, 2), mac_entry(key, 16'hD0F2, 1'b0, 1'b0, 1'b1));
+      expect_copy(label, key, 2, 1'b0, 16'hD0F2);
+      learn_counted(label, key, 16'hD002, CNT_LEARN_UPDATED);
+      expect_mac_word(label, 3, 2, key, 1'b1, 16'hD002, 1'b1);
+      expect_mac_word(label, 3, 4, key, 1'b0);
+      expect_copy(label, key, 2, 1'b0, 16'hD002);
+
+      label = "two dynamic copies and a static one";
+      key = find_free_bucket(0);
+      learn(key, 16'hE001);
+      settle(60);
+      cpu_table_write(0, 3, entry_row(TYPE_MAC, key, 3), mac_entry(key, 16'hE0F3, 1'b0, 1'b1));
+      cpu_table_write(0, 6, entry_row(TYPE_MAC, key, 6), mac_entry(key, 16'hE0F6, 1'b1, 1'b0));
+      expect_copy(label, key, 0, 1'b0, 16'hE001);
+      learn_counted(label, key, 16'hE002, CNT_LEARN_STATIC);
+      expect_mac_word(label, 0, 0, key, 1'b0);
+      expect_mac_word(label, 0, 3, key, 1'b0);
+      expect_mac_word(label, 0, 6, key, 1'b1);
+      expect_copy(label, key, 6, 1'b1, 16'hE0F6);
+    endtask
+
     task automatic run_learn();
       key_t key;
       key_t other;
@@ -3020,6 +3362,10 @@ module uft_tb;
         check_lookup(TYPE_IPV4, key);
       end
 
+      phase_name = "learn over copies";
+      learn_copies();
+      check_counters("after learns over copies");
+
       phase_name = "read beside a learn";
       for (int group_index = 0; group_index < GROUPS; group_index++) begin
         read_beside_learn(group_index);
@@ -3061,7 +3407,7 @@ module uft_tb;
       // ID, write-only registers and ERROR responses
       phase_name = "registers";
       ahb_check(REG_ID, ID_VALUE);
-      ahb_check(REG_STATUS, 32'h4, 32'h3f);
+      ahb_check(REG_STATUS, 32'h4, 32'h7f);
       for (int offset = 'h008; offset < 'h030; offset += 4) begin
         ahb_check(offset, 32'h0);
       end
@@ -3086,7 +3432,7 @@ module uft_tb;
       phase_name = "command errors";
       check_map_read(5);
       for (int opcode = 0; opcode < 16; opcode++) begin
-        if (opcode != 0 && opcode < 13) begin
+        if (opcode != 0 && opcode <= CMD_TABLE_WRITE_IF) begin
           continue;
         end
         command(opcode, 1'b0, 32'h5, {224'h0, 32'h3}, 1, 0, rdata, status);
@@ -3247,6 +3593,530 @@ module uft_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Run: conditional table writes
+    // ----------------------------------------------------------------------
+
+    // Reference of TABLE_WRITE_IF: the words are written only if every addressed word is free
+    // or holds the key of its new word, compared in type, half and key bits.
+    function automatic bit model_write_if(input int group, input int bank, input int row, input data_t data,
+                                          input bit double_entry, input data_t second,
+                                          output bit corrected, output bit uncorrectable);
+      decoded_t word;
+      data_t new_word;
+      data_t key_mask;
+      bit refused;
+      corrected = 1'b0;
+      uncorrectable = 1'b0;
+      refused = 1'b0;
+      for (int offset = 0; offset <= int'(double_entry); offset++) begin
+        if (word_unknown[group][bank + offset][row]) begin
+          fail($sformatf("bench: TABLE_WRITE_IF of g%0d b%0d r%02h, a word unknown to the reference", group,
+                         bank + offset, row));
+        end
+        word = decode(model_word[group][bank + offset][row]);
+        new_word = offset == 0 ? data : second;
+        key_mask = ((data_t'(1) << key_field_width(new_word[F_TYPE +: 2], new_word[F_HALF])) - 1) << F_KEY;
+        corrected |= word.corrected;
+        if (word.uncorrectable) begin
+          uncorrectable = 1'b1;
+          refused = 1'b1;
+          model_counter[CNT_UNCORRECTABLE]++;
+          model_alarm = 1'b1;
+        end else if (word.data[F_VALID] && (word.data[F_TYPE +: 2] != new_word[F_TYPE +: 2] ||
+                     word.data[F_HALF] != new_word[F_HALF] || ((word.data ^ new_word) & key_mask) != '0)) begin
+          refused = 1'b1;
+        end
+      end
+      if (!refused) begin
+        model_word[group][bank][row] = encode(data);
+        if (double_entry) begin
+          model_word[group][bank + 1][row] = encode(second);
+        end
+      end
+      return refused;
+    endfunction
+
+    task automatic check_write_if_status(input string label, input logic [31:0] status, input bit refused,
+                                         input bit corrected, input bit uncorrectable);
+      expect_equal({label, ": STATUS write refused, uncorrectable, corrected and command error"},
+                   {status[ST_REFUSED], status[ST_UNCORRECTABLE], status[ST_CORRECTED], status[ST_COMMAND_ERROR]},
+                   {refused, uncorrectable, corrected & !uncorrectable, 1'b0});
+    endtask
+
+    task automatic cpu_write_if(input string label, input bit expect_refused, input int group, input int bank,
+                                input int row, input data_t data, input bit double_entry = 1'b0,
+                                input data_t second = '0);
+      logic [255:0] unused;
+      logic [31:0] status;
+      bit refused;
+      bit corrected;
+      bit uncorrectable;
+      command(CMD_TABLE_WRITE_IF, double_entry, table_address(group, bank, row),
+              {8'(random32()), second, 8'(random32()), data}, double_entry ? 8 : 4, 0, unused, status);
+      refused = model_write_if(group, bank, row, data, double_entry, second, corrected, uncorrectable);
+      if (refused != expect_refused) begin
+        fail($sformatf("bench: the reference has %s %s", label, pick(refused, "refused", "written")));
+      end
+      check_write_if_status(label, status, refused, corrected, uncorrectable);
+      check_table_read(group, bank, row, double_entry);
+    endtask
+
+    // A learn and a TABLE_WRITE_IF meet on one free slot. Whichever reaches the engine first
+    // decides, and STATUS bit 6 tells which it was.
+    task automatic write_if_race(input int offset, inout int refusals, inout int writes);
+      key_t learned;
+      key_t other;
+      int group;
+      int bank;
+      logic [7:0] row;
+      logic [255:0] unused;
+      logic [31:0] status;
+      data_t entry;
+      bit refused;
+      bit corrected;
+      bit uncorrectable;
+      learn_outcome_e outcome;
+      string label;
+
+      label = $sformatf("TABLE_WRITE_IF against a learn, offset %0d", offset);
+      phase_name = label;
+      group = offset % GROUPS;
+      learned = find_free_bucket(group);
+      row = entry_row(TYPE_MAC, learned, 0);
+      other = find_key(TYPE_MAC, -1);
+      entry = mac_entry(other, 16'h0FF0 + offset, 1'b1, 1'b0);
+      fork
+        command(CMD_TABLE_WRITE_IF, 1'b0, table_address(group, 0, row), {136'h0, 8'(random32()), entry}, 4, 0,
+                unused, status);
+        begin
+          repeat (offset) @(negedge hclk);
+          learn(learned, 16'h1EA0 + offset, 1'b0);
+        end
+      join
+      settle(100);
+      if (status[ST_REFUSED]) begin
+        outcome = model_learn(learned, 16'h1EA0 + offset, group, bank);
+        refused = model_write_if(group, 0, row, entry, 1'b0, '0, corrected, uncorrectable);
+        refusals++;
+      end else begin
+        refused = model_write_if(group, 0, row, entry, 1'b0, '0, corrected, uncorrectable);
+        outcome = model_learn(learned, 16'h1EA0 + offset, group, bank);
+        writes++;
+      end
+      check_write_if_status(label, status, refused, corrected, uncorrectable);
+      check_table_read(group, 0, row);
+      check_table_read(group, 1, row);
+      check_lookup(TYPE_MAC, learned);
+      $display("%s: %s, learn in bank %0d", label, pick(refused, "refused", "written"), bank);
+    endtask
+
+    task automatic run_write_if();
+      key_t key;
+      key_t mac_key;
+      key_t other;
+      key_t learned;
+      int bank;
+      int mac_bank;
+      int index;
+      int second_index;
+      int refusals;
+      int writes;
+      logic [7:0] row;
+      logic [7:0] mac_row;
+      data_t entry;
+      data_t first;
+      data_t second;
+      logic [255:0] rdata;
+      logic [31:0] status;
+
+      power_on();
+      cpu_counter_clear();
+
+      // free slot, then over its own key
+      phase_name = "free slot";
+      key = find_key(TYPE_IPV4, 0);
+      bank = model_free_bank(TYPE_IPV4, key, 0);
+      row = entry_row(TYPE_IPV4, key, bank);
+      new_result(index);
+      cpu_write_if("IPv4 into a free slot", 1'b0, 0, bank, row, ipv4_entry(key, index[9:0], 1'b0, 1'b0));
+      check_lookup(TYPE_IPV4, key);
+      mac_key = find_key(TYPE_MAC, 1);
+      mac_bank = model_free_bank(TYPE_MAC, mac_key, 0);
+      mac_row = entry_row(TYPE_MAC, mac_key, mac_bank);
+      cpu_write_if("MAC into a free slot", 1'b0, 1, mac_bank, mac_row, mac_entry(mac_key, 16'h1111, 1'b0, 1'b1));
+      check_lookup(TYPE_MAC, mac_key);
+
+      phase_name = "same key";
+      new_result(second_index);
+      cpu_write_if("IPv4 over its own key", 1'b0, 0, bank, row, ipv4_entry(key, second_index[9:0], 1'b1, 1'b1));
+      check_lookup(TYPE_IPV4, key);
+      cpu_write_if("MAC over its own key", 1'b0, 1, mac_bank, mac_row, mac_entry(mac_key, 16'h2222, 1'b1, 1'b0, 1'b1));
+      check_lookup(TYPE_MAC, mac_key);
+
+      // another key, type or half leaves the slot as it is
+      phase_name = "another key";
+      other = find_key(TYPE_IPV4, 0);
+      cpu_write_if("IPv4 over another key", 1'b1, 0, bank, row, ipv4_entry(other, index[9:0], 1'b0, 1'b0));
+      command(CMD_MAP_READ, 1'b0, 32'h3, '0, 0, 1, rdata, status);
+      expect_equal("STATUS write refused after the next command", status[ST_REFUSED], 1'b0);
+      check_lookup(TYPE_IPV4, key);
+      cpu_write_if("IPv4 over a MAC entry with the same low key bits", 1'b1, 1, mac_bank, mac_row,
+                   ipv4_entry(mac_key, index[9:0], 1'b1, 1'b0));
+      entry = mac_entry(mac_key, 16'h3333, 1'b1, 1'b0);
+      entry[F_HALF] = 1'b1;
+      cpu_write_if("MAC over its own key with half 1", 1'b1, 1, mac_bank, mac_row, entry);
+      check_lookup(TYPE_MAC, mac_key);
+
+      // software reads a slot free, a learn fills it, then the write is refused
+      phase_name = "learn first";
+      learned = find_free_bucket(2);
+      check_table_read(2, 0, entry_row(TYPE_MAC, learned, 0));
+      learn(learned, 16'h4E4E);
+      settle(60);
+      cpu_write_if("MAC into a slot that a learn filled", 1'b1, 2, 0, entry_row(TYPE_MAC, learned, 0),
+                   mac_entry(find_key(TYPE_MAC, 2), 16'h0BAD, 1'b1, 1'b0));
+      check_lookup(TYPE_MAC, learned);
+
+      // valid 0 with the key deletes only that key
+      phase_name = "delete";
+      entry = mac_entry(find_key(TYPE_MAC, 2), 16'h0, 1'b0, 1'b0);
+      entry[F_VALID] = 1'b0;
+      cpu_write_if("MAC delete of another key", 1'b1, 2, 0, entry_row(TYPE_MAC, learned, 0), entry);
+      check_lookup(TYPE_MAC, learned);
+      entry = ipv4_entry(key, second_index[9:0], 1'b1, 1'b1);
+      entry[F_VALID] = 1'b0;
+      cpu_write_if("IPv4 delete of its own key", 1'b0, 0, bank, row, entry);
+      check_lookup(TYPE_IPV4, key);
+      entry = ipv4_entry(other, index[9:0], 1'b0, 1'b0);
+      entry[F_VALID] = 1'b0;
+      cpu_write_if("IPv4 delete of a free slot", 1'b0, 0, bank, row, entry);
+      entry = mac_entry(learned, 16'h4E4E, 1'b0, 1'b0);
+      entry[F_VALID] = 1'b0;
+      cpu_write_if("MAC delete of a learned key", 1'b0, 2, 0, entry_row(TYPE_MAC, learned, 0), entry);
+      check_lookup(TYPE_MAC, learned);
+
+      // double entries, both words in one slot
+      phase_name = "double";
+      key = find_slot_key(TYPE_IPV6, 3, 2);
+      row = entry_row(TYPE_IPV6, key, 2);
+      new_result(index);
+      cpu_write_if("IPv6 into a free pair", 1'b0, 3, 2, row, double_first(TYPE_IPV6, key, 1'b0, 1'b0), 1'b1,
+                   double_second(TYPE_IPV6, key, index[9:0], 1'b0, 1'b0));
+      check_lookup(TYPE_IPV6, key);
+      new_result(second_index);
+      cpu_write_if("IPv6 over its own key", 1'b0, 3, 2, row, double_first(TYPE_IPV6, key, 1'b1, 1'b1), 1'b1,
+                   double_second(TYPE_IPV6, key, second_index[9:0], 1'b1, 1'b1));
+      check_lookup(TYPE_IPV6, key);
+      other = {~key[143:LOW_KEY_BITS], key[LOW_KEY_BITS-1:0]};
+      cpu_write_if("IPv6 whose second word has another key", 1'b1, 3, 2, row, double_first(TYPE_IPV6, key, 1'b1, 1'b0),
+                   1'b1, double_second(TYPE_IPV6, other, index[9:0], 1'b1, 1'b0));
+      check_lookup(TYPE_IPV6, key);
+      other = find_slot_key(TYPE_EXACT, 3, 4);
+      cpu_table_write(3, 5, entry_row(TYPE_EXACT, other, 4), mac_entry(random_key(TYPE_MAC), 16'h5555, 1'b0, 1'b1));
+      new_result(index);
+      cpu_write_if("exact match into a pair whose second bank is taken", 1'b1, 3, 4, entry_row(TYPE_EXACT, other, 4),
+                   double_first(TYPE_EXACT, other, 1'b1, 1'b0), 1'b1,
+                   double_second(TYPE_EXACT, other, index[9:0], 1'b1, 1'b0));
+      check_lookup(TYPE_EXACT, other);
+      first = double_first(TYPE_IPV6, key, 1'b1, 1'b1);
+      second = double_second(TYPE_IPV6, key, second_index[9:0], 1'b1, 1'b1);
+      first[F_VALID] = 1'b0;
+      second[F_VALID] = 1'b0;
+      cpu_write_if("IPv6 delete of its own key", 1'b0, 3, 2, row, first, 1'b1, second);
+      check_lookup(TYPE_IPV6, key);
+      command(CMD_TABLE_WRITE_IF, 1'b1, table_address(3, 3, row), {8'h0, double_second(TYPE_IPV6, key, 10'd1, 1'b0, 1'b0),
+              8'h0, double_first(TYPE_IPV6, key, 1'b0, 1'b0)}, 8, 0, rdata, status);
+      expect_equal("STATUS command error and write refused after a double write to an odd bank",
+                   {status[ST_COMMAND_ERROR], status[ST_REFUSED]}, 2'b10);
+      check_table_read(3, 3, row);
+      check_table_read(3, 4, row);
+
+      // an uncorrectable word is never free, a corrected one holds its key
+      phase_name = "ECC";
+      key = find_slot_key(TYPE_MAC, 1, 4);
+      row = entry_row(TYPE_MAC, key, 4);
+      cpu_raw_write(1, 4, row, '0);
+      cpu_write_if("MAC over an uncorrectable word", 1'b1, 1, 4, row, mac_entry(key, 16'h6666, 1'b0, 1'b1));
+      check_raw_read(1, 4, row);
+      cpu_raw_write(1, 4, row, invalid_word());
+      key = find_slot_key(TYPE_IPV6, 1, 6);
+      row = entry_row(TYPE_IPV6, key, 6);
+      cpu_raw_write(1, 7, row, '1);
+      cpu_write_if("IPv6 over an uncorrectable second word", 1'b1, 1, 6, row, double_first(TYPE_IPV6, key, 1'b1, 1'b0),
+                   1'b1, double_second(TYPE_IPV6, key, index[9:0], 1'b1, 1'b0));
+      check_raw_read(1, 6, row);
+      check_raw_read(1, 7, row);
+      cpu_raw_write(1, 7, row, invalid_word());
+      cpu_raw_write(1, mac_bank, mac_row, model_word[1][mac_bank][mac_row] ^ (128'h1 << 70));
+      cpu_write_if("MAC over its own key with a corrected error", 1'b0, 1, mac_bank, mac_row,
+                   mac_entry(mac_key, 16'h4444, 1'b0, 1'b1));
+      check_raw_read(1, mac_bank, mac_row);
+      check_lookup(TYPE_MAC, mac_key);
+      check_counters("after TABLE_WRITE_IF");
+
+      // either order against a learn
+      refusals = 0;
+      writes = 0;
+      for (int offset = 6; offset <= 30; offset += 2) begin
+        write_if_race(offset, refusals, writes);
+      end
+      if (refusals == 0 || writes == 0) begin
+        fail($sformatf("bench: the learn came first in %0d of %0d races", refusals, refusals + writes));
+      end
+      check_counters("after TABLE_WRITE_IF against learns");
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Run: aging across the copies of the block
+    // ----------------------------------------------------------------------
+
+    // The DUT stands for a copy that never sees the stations' frames. The bench models the copy
+    // on whose pipeline they send: its own age of each entry, with its sweep half a pass behind
+    // the DUT's, and a learn to every copy on each frame that finds the entry there not fresh.
+    // Station 0 sends every 0.9 T throughout and must never miss in the DUT. Station 1 stops
+    // after two frames and must leave at the DUT's third visit after its last learn.
+    task automatic run_age_copies();
+      key_t station [2];
+      key_t key;
+      logic [15:0] dest [2];
+      logic [7:0] row;
+      bit other_present [2];
+      bit other_hit [2];
+      bit other_aged [2];
+      bit last_bit [2];
+      longint last_learn [2];
+      longint visit_after_learn [2];
+      longint first_visit;
+      longint first_frame;
+      longint other_visit;
+      longint next_frame;
+      longint next_poll;
+      longint end_cycle;
+      longint removal;
+      longint gap_max;
+      longint frame_learn;
+      longint visit_seen [$];
+      longint distance;
+      int frames;
+      int learns;
+      int check;
+      int index;
+      longint poll_cycle;
+      observed_t seen;
+      logic [31:0] value;
+      word_t word;
+      bit matched;
+
+      power_on();
+      cpu_counter_clear();
+      lookups_taken = 0;
+      hits_seen = 0;
+
+      // two stations in one row of group 0, so the DUT visits both in one row step
+      phase_name = "setup";
+      station[0] = find_free_bucket(0);
+      row = entry_row(TYPE_MAC, station[0], 0);
+      station[1] = station[0];
+      for (int attempt = 0; attempt < 20000 && station[1] == station[0]; attempt++) begin
+        key = find_key(TYPE_MAC, 0);
+        if (entry_row(TYPE_MAC, key, 0) == row) begin
+          station[1] = key;
+        end
+      end
+      if (station[1] == station[0]) begin
+        fail($sformatf("bench: no second MAC key of group 0 in row %02h", row));
+      end
+      dest[0] = 16'h5701;
+      dest[1] = 16'h5702;
+      learn(station[0], dest[0]);
+      learn(station[1], dest[1]);
+      settle(60);
+      check_table_read(0, 0, row);
+      check_table_read(0, 1, row);
+      check_lookup(TYPE_MAC, station[0]);
+      check_lookup(TYPE_MAC, station[1]);
+
+      // Until the DUT's first visit is seen only the lookups run. From then on the other copy
+      // visits the row half a pass after the DUT, and the first frame comes 0.55 T after it.
+      phase_name = "copies";
+      cpu_age_config(COPY_AGE_INTERVAL);
+      foreach (station[index]) begin
+        other_present[index] = 1'b1;
+        other_hit[index] = 1'b1;
+        other_aged[index] = 1'b0;
+        last_bit[index] = 1'b1;
+        last_learn[index] = cycle;
+        visit_after_learn[index] = -1;
+      end
+      first_visit = -1;
+      first_frame = -1;
+      other_visit = 0;
+      next_frame = 0;
+      removal = -1;
+      gap_max = 0;
+      frame_learn = -1;
+      frames = 0;
+      learns = 0;
+      end_cycle = cycle + 3 * COPY_PASS;
+      next_poll = cycle;
+      copy_poll_station.delete();
+      copy_poll_cycle.delete();
+      observed_queue.delete();
+      while (cycle < end_cycle) begin
+        @(negedge clk);
+
+        // hit bits seen by the destination lookups, which mark the DUT's visits
+        while (observed_queue.size() > 0) begin
+          seen = observed_queue.pop_front();
+          index = copy_poll_station.pop_front();
+          poll_cycle = copy_poll_cycle.pop_front();
+          if (seen.hit !== 1'b1) begin
+            continue;
+          end
+          if (last_bit[index] && !seen.data[17]) begin
+            if (index == 0) begin
+              visit_seen.push_back(poll_cycle);
+            end
+            if (first_visit < 0 && index == 0) begin
+              first_visit = poll_cycle;
+              other_visit = first_visit + COPY_PASS / 2;
+              first_frame = first_visit + COPY_PASS * 55 / 100;
+              next_frame = first_frame;
+              end_cycle = first_frame + 5 * COPY_PASS;
+            end
+            if (poll_cycle > last_learn[index] && visit_after_learn[index] < 0) begin
+              visit_after_learn[index] = poll_cycle;
+            end
+          end
+          last_bit[index] = seen.data[17];
+        end
+        if (removal < 0 && frames >= 2 && visit_after_learn[1] >= 0) begin
+          removal = visit_after_learn[1] + 2 * COPY_PASS;
+        end
+
+        // the other copy's sweep
+        if (first_visit >= 0 && cycle >= other_visit) begin
+          foreach (station[index]) begin
+            if (other_present[index] && other_hit[index]) begin
+              other_hit[index] = 1'b0;
+              other_aged[index] = 1'b0;
+            end else if (other_present[index] && !other_aged[index]) begin
+              other_aged[index] = 1'b1;
+            end else begin
+              other_present[index] = 1'b0;
+            end
+          end
+          other_visit += COPY_PASS;
+        end
+
+        // frames on the other copy's pipeline, each a learn when the entry there is not fresh
+        if (first_visit >= 0 && cycle >= next_frame) begin
+          foreach (station[index]) begin
+            if (index == 1 && frames >= 2) begin
+              continue;
+            end
+            if (!other_present[index] || !other_hit[index]) begin
+              learn(station[index], dest[index], 1'b0);
+              learns++;
+              if (index == 0 && frame_learn >= 0 && cycle - frame_learn > gap_max) begin
+                gap_max = cycle - frame_learn;
+              end
+              if (index == 0) begin
+                frame_learn = cycle;
+              end
+              last_learn[index] = cycle;
+              visit_after_learn[index] = -1;
+              other_present[index] = 1'b1;
+              other_hit[index] = 1'b1;
+              other_aged[index] = 1'b0;
+              $display("copies: learn of station %0d at %0.2f T after the first frame", index,
+                       real'(cycle - first_frame) / COPY_PASS);
+            end
+          end
+          frames++;
+          next_frame += COPY_FRAME_PERIOD;
+        end
+
+        // destination lookups, which never refresh
+        if (cycle >= next_poll) begin
+          lookup(TYPE_MAC, station[0], CHECK_STATION, dest[0], 1'b1);
+          copy_poll_station.push_back(0);
+          copy_poll_cycle.push_back(cycle);
+          if (removal < 0 || cycle < removal - COPY_MARGIN) begin
+            check = CHECK_STATION;
+          end else if (cycle <= removal + COPY_MARGIN) begin
+            check = CHECK_LOOSE;
+          end else begin
+            check = CHECK_ABSENT;
+          end
+          lookup(TYPE_MAC, station[1], check, dest[1], 1'b1);
+          copy_poll_station.push_back(1);
+          copy_poll_cycle.push_back(cycle);
+          next_poll += COPY_POLL;
+        end
+      end
+      wait_lookups();
+      observed_queue.delete();
+
+      // the run covered what it was meant to
+      if (first_visit < 0) begin
+        fail($sformatf("no visit of the DUT's sweep seen in %0d cycles", 3 * COPY_PASS));
+      end else begin
+        foreach (visit_seen[index]) begin
+          distance = (visit_seen[index] - first_visit + COPY_PASS / 2) % COPY_PASS - COPY_PASS / 2;
+          if (distance > COPY_MARGIN || distance < -COPY_MARGIN) begin
+            fail($sformatf("sweep visit seen at cycle %0d, %0d cycles off a pass of %0d cycles from cycle %0d",
+                           visit_seen[index], distance, COPY_PASS, first_visit));
+          end
+        end
+        if ((end_cycle - first_frame) / COPY_PASS < 4) begin
+          fail("bench: fewer than four passes after the first frame");
+        end
+        if (gap_max < COPY_PASS * 3 / 2) begin
+          fail($sformatf("bench: longest gap between learns %0d cycles, below 1.5 T", gap_max));
+        end
+        if (removal < 0) begin
+          fail("bench: no visit of station 1 seen after its last learn");
+        end
+      end
+      $display("copies: %0d frames, %0d learns, longest gap %0.2f T, %0d visits seen, station 1 due out %0.2f T after the first frame",
+               frames, learns, real'(gap_max) / COPY_PASS, visit_seen.size(), real'(removal - first_frame) / COPY_PASS);
+
+      // the words as the copies left them
+      phase_name = "end";
+      cpu_age_config(0);
+      repeat (200) @(negedge clk);
+      cpu_raw_read(0, 0, row, word);
+      matched = 1'b0;
+      for (int age = 0; age < 3; age++) begin
+        if (word === encode(mac_entry(station[0], dest[0], 1'b0, age == 2, age == 1))) begin
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("station 0 word %032h is not a live dynamic entry of its key", word));
+      end
+      model_word[0][0][row] = word;
+      model_invalidate(0, 1, row, mac_entry(station[1], dest[1], 1'b0, 1'b0, 1'b1));
+      check_raw_read(0, 1, row);
+      check_lookup(TYPE_MAC, station[0]);
+      check_lookup(TYPE_MAC, station[1]);
+
+      cpu_counter_read(CNT_SWEEP_PASSES, value);
+      if (value < 5 * GROUPS) begin
+        fail($sformatf("%0d sweep passes counted, at least %0d expected", value, 5 * GROUPS));
+      end
+      model_counter[CNT_SWEEP_PASSES] = value;
+      model_counter[CNT_LEARN_UPDATED] += learns;
+      model_counter[CNT_AGED_OUT]++;
+      model_counter[CNT_LOOKUPS] = lookups_taken;
+      model_counter[CNT_HITS] = hits_seen;
+      check_counters("after the copies");
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // ----------------------------------------------------------------------
     // Run selection
     // ----------------------------------------------------------------------
 
@@ -3272,6 +4142,8 @@ module uft_tb;
         "flood":        run_flood();
         "learn":        run_learn();
         "registers":    run_registers();
+        "write_if":     run_write_if();
+        "age_copies":   run_age_copies();
         default:        fail($sformatf("unknown run %s", test_name));
       endcase
       phase_name = "end";

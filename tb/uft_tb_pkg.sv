@@ -33,6 +33,7 @@ package uft_tb_pkg;
   localparam int F_HALF       = 5;
   localparam int F_KEY        = 6;
   localparam int F_MAC_DEST   = 66;
+  localparam int F_AGED       = 82;
   localparam int F_IPV4_INDEX = 50;
   localparam int F_HIGH_INDEX = 36;
   localparam int LOW_KEY_BITS  = 114;
@@ -56,6 +57,7 @@ package uft_tb_pkg;
   localparam int ST_COMMAND_ERROR = 3;
   localparam int ST_CORRECTED     = 4;
   localparam int ST_UNCORRECTABLE = 5;
+  localparam int ST_REFUSED       = 6;
 
   // commands
   localparam int CMD_TABLE_READ      = 4'h1;
@@ -70,6 +72,7 @@ package uft_tb_pkg;
   localparam int CMD_SWEEP           = 4'hA;
   localparam int CMD_COUNTER_READ    = 4'hB;
   localparam int CMD_COUNTER_CLEAR   = 4'hC;
+  localparam int CMD_TABLE_WRITE_IF  = 4'hD;
 
   // counters
   localparam int CNT_LEARN_ADDED     = 0;
@@ -263,12 +266,22 @@ package uft_tb_pkg;
   endfunction
 
   function automatic data_t mac_entry(input key_t key, input logic [15:0] dest,
-                                      input bit is_static, input bit hit);
+                                      input bit is_static, input bit hit, input bit aged = 1'b0);
     data_t data;
     data = entry_header(TYPE_MAC, is_static, hit, 1'b0);
     data[F_KEY +: 60] = key[59:0];
     data[F_MAC_DEST +: 16] = dest;
+    data[F_AGED] = aged;
     return data;
+  endfunction
+
+  // key bits that TABLE_WRITE_IF compares, by the type and half of the new word
+  function automatic int key_field_width(input logic [1:0] key_type, input bit half);
+    case (key_type)
+      TYPE_MAC:  return 60;
+      TYPE_IPV4: return 44;
+      default:   return half ? HIGH_KEY_BITS : LOW_KEY_BITS;
+    endcase
   endfunction
 
   function automatic data_t ipv4_entry(input key_t key, input logic [9:0] index,

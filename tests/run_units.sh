@@ -10,6 +10,7 @@ cd "$root"
 
 build="${UNIT_BUILD:-build/units}"
 decoder="${UFT_ECC_DECODE:-rtl/uft_ecc_decode.sv}"
+rtl="${UNIT_RTL:-rtl}"
 
 # vectors must match the model
 fresh="$(mktemp -d)"
@@ -36,3 +37,33 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module uft_ecc_decode_tb \
 
 "$build/ecc_decode/uft_ecc_decode_tb" | tee "$build/ecc_decode.log"
 grep -q "^UNIT PASS uft_ecc_decode" "$build/ecc_decode.log"
+
+# clock gate cell, modelled from the kit's Liberty
+liberty="$(ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_2*.lib* 2>/dev/null | head -n 1 || true)"
+if [[ -z "$liberty" ]]; then
+  echo "UNIT FAIL no sequential Liberty of the kit for the clock gate model"
+  exit 1
+fi
+python3 scripts/cell_models.py --liberty "$liberty" --cell ICGx1_ASAP7_75t_R \
+  --output "$build/clock_gate.v" > /dev/null
+
+# handshake ends and maintenance dispatch
+units=(
+  "uft_ahb_handshake:uft_sync.sv uft_clock_gate.sv uft_ahb.sv"
+  "uft_command_handshake:uft_sync.sv uft_clock_gate.sv uft_command.sv"
+  "uft_dispatch:uft_dispatch.sv"
+)
+for unit in "${units[@]}"; do
+  name="${unit%%:*}"
+  sources=("$rtl/uft_pkg.sv")
+  for file in ${unit#*:}; do
+    sources+=("$rtl/$file")
+  done
+  verilator --binary --timing --assert -j 4 -Wno-fatal --top-module "${name}_tb" \
+    --Mdir "$build/$name" -o "${name}_tb" \
+    "${sources[@]}" "$build/clock_gate.v" "tests/${name}_tb.sv" > "$build/$name.build.log" 2>&1 \
+    || { tail -20 "$build/$name.build.log"; echo "UNIT FAIL $name does not build"; exit 1; }
+  "$build/$name/${name}_tb" > "$build/$name.log" 2>&1 || true
+  grep -E "^(MISMATCH|UNIT|[a-z ]+:)" "$build/$name.log" | head -n 30
+  grep -q "^UNIT PASS $name\$" "$build/$name.log" || { echo "UNIT FAIL $name"; exit 1; }
+done
