@@ -12,7 +12,7 @@ import sys
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 BUFFER = re.compile(r"^(BUF|HB)")
 AND_GATE = re.compile(r"^AND2")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 SCAN_FLOP = re.compile(r"^SDF")
 # Each chain shifts its own random pattern of this length, so that a chain of
 # the wrong length or a crossed chain cannot pass by chance.
