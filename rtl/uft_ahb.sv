@@ -7,6 +7,7 @@ module uft_ahb
 (
   input  logic                   hclk,
   input  logic                   hresetn,
+  input  logic                   fabric_reset_n,
   input  logic                   scan_en,
 
   // AHB-Lite slave
@@ -253,13 +254,23 @@ module uft_ahb
 
   always_ff @(posedge hclk) begin
     if (!hresetn || core_reset_seen) begin
-      request_toggle <= 1'b0;
-      busy           <= 1'b0;
+      busy <= 1'b0;
     end else if (command_pending) begin
-      request_toggle <= ~request_toggle;
-      busy           <= 1'b1;
+      busy <= 1'b1;
     end else if (command_done) begin
-      busy           <= 1'b0;
+      busy <= 1'b0;
+    end
+  end
+
+  // A fabric reset clears the request one hclk edge after the registered
+  // reset that crosses with it has left, so the cleared request reaches the
+  // core at least 1.6 ns behind that reset, whatever the skew of the two
+  // crossings. The request does not toggle at the edge where the reset starts.
+  always_ff @(posedge hclk) begin
+    if (!fabric_reset_n || core_reset_seen) begin
+      request_toggle <= 1'b0;
+    end else if (command_pending & hresetn) begin
+      request_toggle <= ~request_toggle;
     end
   end
 

@@ -585,6 +585,7 @@ module uft_top
   uft_ahb u_ahb (
     .hclk                 (hclk),
     .hresetn              (ahb_hresetn),
+    .fabric_reset_n       (fabric_rst_n),
     .scan_en              (scan_en),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),

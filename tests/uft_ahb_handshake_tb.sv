@@ -34,7 +34,13 @@ module uft_ahb_handshake_tb;
 
   always #(HCLK_NS / 2.0) hclk = ~hclk;
 
+  // registered fabric reset, as the top builds it
+  always @(posedge hclk) begin
+    fabric_reset_n <= hresetn;
+  end
+
   logic                   hresetn = 1'b0;
+  logic                   fabric_reset_n = 1'b0;
   logic                   ahb_hsel = 1'b0;
   logic [15:0]            ahb_haddr = '0;
   logic [1:0]             ahb_htrans = '0;
@@ -59,6 +65,7 @@ module uft_ahb_handshake_tb;
   uft_ahb dut (
     .hclk                 (hclk),
     .hresetn              (hresetn),
+    .fabric_reset_n       (fabric_reset_n),
     .scan_en              (1'b0),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
