@@ -60,3 +60,73 @@ DR-11  The die was 4 um too narrow for the         minor     Channels of 10 um, 
 DR-12  Six or ten banks do not fit two rows of     minor     A count other than 8 gets its own floorplan     The floorplan script at the chosen count, checked
        two pairs.                                            before the outline is frozen.                   for utilization and aspect ratio.
 =====  ==========================================  ========  ==============================================  ====================================================
+
+2 Second review
+===============
+
+A second review read the plan and the requirements again, without running
+anything, and reported five cases. Each case held for the plan, and each now
+has a test that ran on the design. The cases are listed in the following
+table.
+
+=====  ==========================================  ========  ==============================================  ====================================================
+ID     Failing case                                Severity  Fix                                             Covered by
+=====  ==========================================  ========  ==============================================  ====================================================
+DR-13  With one age bit, the copy that sees a      serious   Dynamic MAC entries carry a two-bit age (hit    ``+test=age_copies``: the dut sees only the
+       station keeps its hit bit set for a whole             and aged). An entry is invalidated at the       broadcast learns of a modelled copy that sweeps at
+       pass and sends no learn, while another                third sweep visit after its last learn or       another phase. The station stays over four passes
+       copy clears the bit and ages the entry out            refresh, and a source hit refreshes whenever    and leaves at its third visit once it stops. It
+       though the station still sends.                       hit is 0 (Twiner-UFT specification, section     fails on the one-bit design. ``+test=aging`` checks
+                                                             5.3).                                           the age table.
+DR-14  A learn that finds a static and a dynamic   serious   A learn leaves a static copy and invalidates    ``+test=learn``, learns over a static and a dynamic
+       copy of its key renews the dynamic one                every dynamic copy, and otherwise keeps only    copy and over two dynamic copies, with the words read
+       forever, so the duplicate never ages out              the lowest-numbered dynamic copy.               back and the counters checked.
+       and can move the static station's traffic.
+DR-15  Host and exact-match entries written as     serious   Already so in the RTL. The specification now    ``+test=aging``: dynamic IPv4, IPv6 and exact
+       dynamic are aged out although lookups hit             states that the sweep ages only dynamic MAC     entries with hit 0 and 1 stay unchanged over three
+       them, because only MAC source hits                    entries and only scrubs the others.             passes beside a MAC entry that ages out.
+       refresh.
+DR-16  A reset clears a toggle that reaches the    serious   Each toggle passes two stages more than the     ``tests/uft_ahb_handshake_tb.sv`` and
+       other domain one edge before the reset's              reset status it follows, and a toggle change    ``tests/uft_command_handshake_tb.sv`` put the toggle
+       status, so a command ends as done that                is refused in the cycle in which that status    up to two edges ahead of the status. Both fail on the
+       never ran, or a held command runs again.              shows the other domain in reset.                design with one extra stage.
+DR-17  Software reads a slot free, a learn fills   serious   TABLE_WRITE_IF writes only if each addressed    ``+test=write_if``: free, same-key and taken slots,
+       it, and a plain CPU write then erases the             word is free or holds the key of its new        deletes, double entries, an uncorrectable word and a
+       learned station, which the copy that sees             word, in one engine operation, and reports      learn racing the write at several offsets.
+       its frames does not relearn for a pass.               STATUS bit 6 otherwise.
+=====  ==========================================  ========  ==============================================  ====================================================
+
+3 Review of the changes
+=======================
+
+The changes made for the second review were reviewed in turn, from the
+requirements and the specification only. The serious findings are listed in
+the following table.
+
+=====  ==========================================  ========  ==============================================  ====================================================
+ID     Failing case                                Severity  Fix                                             Covered by
+=====  ==========================================  ========  ==============================================  ====================================================
+DR-18  The cleared request and the registered      serious   The request is cleared one ``hclk`` edge after  ``tests/uft_command_handshake_tb.sv`` (the core end
+       fabric reset leave on one edge, and clock             the registered reset leaves, so it arrives at   with the toggle up to two edges ahead), and the
+       skew at the top can put the request three             least 1.6 ns behind it.                         derivation in the specification, section 6.2. No
+       edges ahead, past the two extra stages.                                                               test shows the skew itself.
+DR-19  A static MAC entry written with hit 0 is    serious   The ingress pipeline sends a learn only for a   Not testable in the block: the rule is the ingress
+       never aged or refreshed, so every source              source hit on a dynamic entry with hit 0, and   pipeline's (Twiner-UFT integration notes, section
+       hit of its station sends a learn to all               software writes static entries with hit 1.      2). ``+test=aging`` shows that the sweep leaves
+       four copies.                                                                                          static entries unchanged.
+DR-20  The map-change procedure copied entries to  serious   Copies go into free slots with TABLE_WRITE_IF,  Not testable in the block: a software procedure
+       the same bank and row of the new group,               and the old copies are deleted with             (Twiner-UFT integration notes, section 4.3).
+       overwriting what that slot held.                      TABLE_WRITE_IF, valid 0 and the key.            ``+test=write_if`` covers the command itself.
+DR-21  The ``ahb_hresetn`` width was derived for   serious   Each side's receiving stages are held clear by  The leg table of the specification, section 6.2.
+       the request leg only, and the acknowledge             its own reset, which the RTL already did, and   ``+test=fabric_reset`` resets the fabric in every
+       that the core clears must not reach a                 all four legs are derived against the           handshake phase, with zero crossing delay.
+       fabric that has left reset.                           widths, which hold.
+=====  ==========================================  ========  ==============================================  ====================================================
+
+The minor findings were fixed in the documents: the station guarantee now
+allows for the learn latency and a sweep step's wait (frame gap below
+``T - L - W``), the meeting-request rows for a refresh against a sweep step
+and for TABLE_WRITE_IF against a learn of the same key follow the new rules,
+the CPU command latency and the STATUS timing were counted again, the rules
+for STATUS bits 3 to 6 are stated, and the hold half of the dispatch's
+two-cycle exception is named.

@@ -23,13 +23,22 @@ the Twiner-UFT specification, section 11.
 A station that sends into one pipeline only is seen by the source lookups of
 that copy alone. The other three copies would age it out at their third sweep
 visit. The ingress pipeline must therefore send every MAC source lookup that
-hits with ``res_data`` bit 17 (the hit bit) equal to 0 to the learn arbiter as a
-learn of the same key and destination. The arbiter broadcasts it, and in each
-copy a learn that finds a dynamic entry of the key rewrites it as fresh. A
-source hit with bit 17 equal to 1 needs no learn. The first sweep visit after a
-learn clears the hit bit in every copy, so a station that sends at least once
-in every sweep pass is relearned in all four copies before any of them ages it
-out (Twiner-UFT specification, section 5.3).
+hits a dynamic entry (``res_data`` bit 16, static, equal to 0) with bit 17 (the
+hit bit) equal to 0 to the learn arbiter as a learn of the same key and
+destination. The arbiter broadcasts it, and in each copy a learn that finds a
+dynamic entry of the key rewrites it as fresh. A source hit with bit 17 equal
+to 1, or on a static entry, needs no learn. A static entry is never aged and
+keeps the hit bit that software wrote, so without the check of bit 16 a static
+station written with hit 0 would send a learn with every frame. Software should
+write static MAC entries with hit 1.
+
+The first sweep visit after a learn clears the hit bit in every copy, so a
+station is relearned in all four copies before any of them ages it out as
+long as the gap between its frames stays below ``T - L - W``. ``T`` is the
+sweep pass time, ``L`` the time from a source lookup until its learn has been
+written in every copy (the arbiter's latency, the learn path and a learn's
+service bound), and ``W`` the largest wait of a sweep row step (Twiner-UFT
+specification, section 5.3).
 
 A learn is taken at a ``clk`` edge at which ``lrn_valid`` and ``lrn_ready`` are
 both 1. ``lrn_ready`` is 0 during the init and while the learn path is full, so
@@ -109,16 +118,21 @@ software reads the bucket again and chooses another slot.
 A map entry sends the keys of one type and one hash value to a group. Before
 software changes an entry, it must move the entries that the change affects:
 
-1. Copy every affected entry to the new group with TABLE_WRITE, at the same
-   bank and row, since the rows do not depend on the group.
+1. Copy every affected entry into a free slot of its bucket in the new group
+   with TABLE_WRITE_IF. The rows do not depend on the group, so the bucket is
+   the same rows of the new group's banks. A refused write means that the
+   slot was taken since software read it, and software reads the bucket again
+   and chooses another free slot. If the bucket has no free slot, the map
+   entry must not be changed.
 2. Switch the map entry with MAP_WRITE.
-3. Invalidate the copies in the old group with TABLE_WRITE.
+3. Delete the copies in the old group with TABLE_WRITE_IF, each with valid 0
+   and the entry's key, so that a key learned into the slot since is kept.
 
 Lookups and learns in flight during the change may use either group, and both
 groups hold the entries until step 3, so no lookup misses. Learned MAC entries
 may instead be left to age out in the old group, and the stations are learned
-again in the new one. Entries in the old group that are not invalidated stay
-there unused until they age out, or forever if they are static.
+again in the new one. Host and exact-match entries are never aged, so those
+left in the old group stay there unused until software deletes them.
 
 4.4 Interrupts
 --------------

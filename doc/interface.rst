@@ -362,7 +362,10 @@ Offset   Name          Type  Function
 =======  ============  ====  ===========================================================
 
 Write-only registers read as 0. ``irq`` is 1 when any enabled IRQ_STATUS bit is
-1. ADDRESS and WDATA are the held command words: they have no reset, and a
+1. STATUS bits 3 and 6 are cleared when the core takes the next command, bits 4
+and 5 are set by each TABLE_READ, TABLE_READ_RAW and TABLE_WRITE_IF and kept
+through other commands, and all four are cleared by the core reset. They read
+0 while busy is 1 or the core is in reset. ADDRESS and WDATA are the held command words: they have no reset, and a
 command copies them when the core takes it.
 
 5.2 Commands
@@ -466,9 +469,10 @@ the phase of the handshake in which it is asserted. The phases are:
 * E, idle after an even number of commands
 
 The outcome of ``rst_n`` alone is listed in the following table. In every phase
-STATUS bit 1 reads 1 from at most 3 ``hclk`` cycles after ``rst_n`` falls until
-at most 3 ``hclk`` cycles after the core has left reset. In that time busy is 0,
-and a COMMAND write or an RDATA read gets ERROR and starts nothing. The table is
+STATUS bit 1 reads 1 from at most 4 ``hclk`` cycles after ``rst_n`` falls until
+at most 4 ``hclk`` cycles after the core has left reset. From the cycle after
+bit 1 rises busy is 0, and while bit 1 is 1 a COMMAND write or an RDATA read
+gets ERROR and starts nothing. The table is
 cleared by the init and the map returns to its reset value.
 
 =====  ===================================================================================
@@ -523,17 +527,20 @@ key                                dynamic entry in the lowest free bank and the
                                    invalidates every dynamic one, or keeps the lowest-numbered
                                    dynamic copy when none is static. If the CPU writes first,
                                    the learn finds the entry and updates it when dynamic or
-                                   counts ``learn_static`` when static. TABLE_WRITE_IF of a
-                                   slot that software found free fails with STATUS bit 6 if
-                                   the learn filled the slot first.
+                                   counts ``learn_static`` when static. TABLE_WRITE_IF into
+                                   the slot that the learn filled finds the key and replaces
+                                   the learned word. A learn of another key into the slot makes
+                                   TABLE_WRITE_IF fail with STATUS bit 6.
 Learn and TABLE_WRITE_IF of the    The command reads and writes in one engine operation, and a
 same slot                          learn is another operation, so one of them goes first and
                                    the other sees its result.
-Refresh and sweep step of the      If the step reads the row before the refresh writes, an entry
-same row                           with hit bit 0 is aged out and the refresh then finds it
-                                   invalid and does nothing. If the refresh writes first, the
-                                   entry survives with hit bit 0. The learn that the ingress
-                                   pipeline sends for the same source hit adds the entry again.
+Refresh and sweep step of the      If the step runs first, an entry with hit 0 and aged 1 is
+same row                           aged out and the refresh then finds it invalid and does
+                                   nothing, and one with aged 0 gets aged 1 and the refresh then
+                                   makes it fresh. If the refresh runs first, the step finds the
+                                   entry fresh and clears its hit bit. The learn that the
+                                   ingress pipeline sends for the same source hit adds an aged-out
+                                   entry again.
 Refresh and a new entry in its     The refresh does not compare the key. If the slot was aged
 slot                               out and refilled with a dynamic MAC entry since the lookup,
                                    the new entry gets hit bit 1. A static entry or an entry of
@@ -616,8 +623,9 @@ Sweep step     three other non-CPU operations, in turn with     60, and CPU comm
 Every operation, CPU commands included, counts toward the three operations
 after which a waiting refresh goes first. A sweep row-step request that comes
 while one is waiting is merged with it. The learn buffer is free again when the
-operation of its learn has ended. A CPU command reaches the engine 5 ``clk`` edges
-after the COMMAND write, and busy clears 4 ``hclk`` edges after the acknowledge
-toggles, each synchronizer adding one edge when its first stage misses. In the
-learn-flood run of the testbench, with 81% of the slots taken by lookups to the
-group, the longest CPU command took 50 ``clk`` cycles from the COMMAND write.
+operation of its learn has ended. A CPU command reaches the engine 7 ``clk`` edges
+after the request toggles, and busy clears 5 ``hclk`` edges after the
+acknowledge toggles, each synchronizer adding one edge when its first stage
+misses. In the learn-flood run of the testbench, with 81% of the slots taken by
+lookups to the group, the longest CPU command took 58 ``clk`` cycles from the
+COMMAND write.

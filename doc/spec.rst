@@ -233,13 +233,17 @@ refresh makes it fresh (hit 1, aged 0). A sweep visit clears hit, then sets
 aged, and at the third visit after the last learn or refresh invalidates the
 entry. A source hit on an entry that is not fresh queues a refresh and, through
 the ingress pipeline, a learn to all four copies. The four copies sweep a row at
-different times, but each visits it once in a pass time ``T``. A station seen on
-any pipeline at least once in every ``T`` is therefore relearned in every copy
+different times, but each visits it once in a pass time ``T``. Let ``L`` be the
+time from a source lookup until its learn has been written in every copy, and
+``W`` the largest wait of a sweep row step. A station whose frames on any
+pipeline are less than ``T - L - W`` apart is then relearned in every copy
 before that copy can reach its third visit: its own copy's first visit after the
-last refresh clears hit within ``T``, the station's next frame within a further
-``T`` then broadcasts a learn, and no copy reaches its third visit within
-``2T``. With a single age bit the copy that sees the station's frames keeps hit
-set for a whole pass and sends nothing, while another copy ages the entry out.
+last learn clears hit within ``T + W``, the station's next frame comes before
+``2T - L``, and its learn is written before ``2T``, the earliest third visit of
+any copy. With a single age bit the copy that sees the station's frames keeps
+hit set for a whole pass and sends nothing, while another copy ages the entry
+out. Only a dynamic entry's source hit sends a learn, because a static entry is
+never aged and keeps the hit bit that software wrote.
 
 The sweep ages only dynamic MAC entries, because only MAC source hits refresh.
 Host and exact-match entries are written by software, and the sweep only
@@ -297,15 +301,32 @@ a toggle change is acted on only in a cycle in which the synchronized status
 shows the other domain out of reset. A toggle that arrives in the same cycle as
 the status is then ignored.
 
-The minimum reset widths of the Twiner-UFT interface, section 6, must cover the
-return of the cleared toggle. When ``rst_n`` falls, the acknowledge is cleared
-at the next ``clk`` edge (0.9 ns) and reaches the fabric within 4 ``hclk`` edges
-(10 ns), which is inside 16 ``clk`` cycles (14.5 ns). When ``ahb_hresetn``
-falls, the request is cleared at the next ``hclk`` edge (2.5 ns) and reaches
-the core within 4 ``clk`` edges (3.6 ns), which is inside 4 ``hclk`` cycles
-(10 ns). At power-up both resets must be asserted together with both clocks
-running for these widths, because the synchronizers without a reset start
-unknown.
+The stages that receive a toggle are held clear by their own domain's reset,
+and the status synchronizers have no reset. The minimum reset widths of the
+Twiner-UFT interface, section 6, must cover both toggles of the handshake. The
+legs are listed in the following table, with each crossing at 0.9 ns and each
+first stage resolving one edge late.
+
+=================================  ============================================  ==================================
+Leg                                Last arrival                                  Earliest use
+=================================  ============================================  ==================================
+``rst_n``, acknowledge to fabric   cleared by 0.91 ns, at the fourth stage by    fabric sees the core out of reset
+                                   14.3 ns                                       at width + 3.4 ns, so width
+                                                                                 > 10.9 ns
+``rst_n``, request to core         fabric sees the status by 8.4 ns and clears   core's first stage leaves reset at
+                                   the request by 10.9 ns, at the core by        width + 0.9 ns
+                                   11.8 ns
+``ahb_hresetn``, request to core   registered reset at ``h0``, request cleared   core sees the fabric out of reset
+                                   at ``h0`` + 2.5 ns, at the fourth stage by    at ``h0`` + width + 1.8 ns
+                                   ``h0`` + 7.95 ns
+``ahb_hresetn``, acknowledge to    core sees the reset by ``h0`` + 3.6 ns,       fabric's first stage leaves reset
+fabric                             acknowledge at the fabric by ``h0`` + 5.4 ns  at ``h0`` + width
+=================================  ============================================  ==================================
+
+The widths of 16 ``clk`` cycles (14.5 ns) for ``rst_n`` and 4 ``hclk`` cycles
+(10 ns) for ``ahb_hresetn`` cover every leg, the closest by 3.6 ns. At power-up
+both resets must be asserted together with both clocks running for these
+widths, because the synchronizers without a reset start unknown.
 
 6.3 Model findings
 ------------------
@@ -597,8 +618,10 @@ valid and holds them while that valid is up, so a group takes them at the
 second edge after they change. They cross up to 600 um of the strip behind a
 top clock tree balanced to the groups, which a single cycle did not allow
 (run R06). The valids and readies stay single-cycle paths. The exception is
-``set_multicycle_path 2`` in the functional constraints of the top, and the
-dispatch unit bench asserts the hold of the words in every cycle.
+``set_multicycle_path 2 -setup`` with its pair ``set_multicycle_path 1 -hold``
+in the functional constraints of the top, so hold is still checked at the
+launch edge, and the dispatch unit bench asserts the hold of the words in every
+cycle.
 
 12 ECO provisions
 =================
