@@ -370,10 +370,12 @@ Model              Contents
                    either domain in any phase
 ``maint.m``        one bucket of one pair (two banks), one learnable MAC key and one
                    double key, the lookup pipeline to stage 9, the refresh queue
-                   (depth 4), learn buffer, sweep requests, CPU reads, single and
-                   double writes, the engine's read-modify-write with the read
-                   returning 3 cycles after its slot, the init, one bit error
-                   (single or double) and one core reset, cycle by cycle
+                   (depth 4), learn buffer, sweep requests, the hit and aged bits,
+                   CPU reads, single and double writes, the conditional write and
+                   delete of the double entry, the engine's read-modify-write with
+                   the read returning 3 cycles after its slot, the init, one bit
+                   error (single or double) and any number of core resets, cycle by
+                   cycle
 =================  ================================================================
 
 The handshake model treats a message that its receiver does not expect as an
@@ -381,46 +383,81 @@ error. It checks that no command runs unrequested or twice, that no command is
 reported done before it ran, that busy always clears, and that both domains can
 always return to idle.
 
-The maintenance model checks ownership (no write into the bucket between the
-engine's read and write), data (no entry lost without a counted cause or a CPU
-write, a double entry never split by a learn, no two copies of a key unless
-software wrote one), and the service bound of every requester.
+The maintenance model checks the properties listed in the following table.
+
+=================  =================================================================
+Property           Check
+=================  =================================================================
+Ownership          no write into the bucket between the engine's read and write
+Data               no entry lost without a counted cause or a CPU write, a double
+                   entry never split by a learn, no two copies of a key unless
+                   software wrote one
+Learn              after every learn, no dynamic copy of the key beside a static copy
+                   and at most one dynamic copy, and no static entry changed
+Age                a dynamic MAC entry invalidated by the sweep exactly at its third
+                   visit since its last learn, refresh or CPU write, and every other
+                   entry only scrubbed
+Conditional write  no valid, correctable word of another key overwritten by
+                   TABLE_WRITE_IF
+Service            the bound of every requester (section 5.2)
+=================  =================================================================
+
+A learn that invalidates a dynamic copy is a counted cause (``learn_static`` or
+``learn_updated``), and so is an aged-out entry. The model counts the sweep
+visits of each word in a variable of its own that the hardware does not have.
+A core reset is not counted, because the init overwrites the bucket at the next
+edge and a reset budget only repeated the states that follow the start state.
 
 7.2 Results
 -----------
 
 The results of the last runs (4 threads) are listed in the following table.
 
-=================================  ============  ==========  ==========================================
-Run                                States        Time        Result
-=================================  ============  ==========  ==========================================
-``handshake.m``                    12,367        below 1 s   pass, every reset-phase cover reached
-``maint.m``                        13,015,100    145 s       pass, every cover reached
-``UNORDERED`` = 1                  40            below 1 s   fails, request toggled while pending
-``rst_n`` released early           67            below 1 s   fails, acknowledge with no command
-``ahb_hresetn`` released early     100           below 1 s   fails, request toggled while pending
-double entry half taken as free    18,407        below 1 s   fails, entry lost uncounted
-refresh bound lowered to 2         1,515,731     14 s        fails, refresh waited too long
-learn bound lowered to 2           2,773,840     25 s        fails, learn waited too long
-sweep bound lowered to 2           980,937       7 s         fails, sweep step waited too long
-=================================  ============  ==========  ==========================================
+=====================================  ============  ==========  ==========================================
+Run                                    States        Time        Result
+=====================================  ============  ==========  ==========================================
+``handshake.m``                        12,367        below 1 s   pass, every reset-phase cover reached
+``maint.m``                            14,513,064    205 s       pass, every cover reached
+``UNORDERED`` = 1                      40            below 1 s   fails, request toggled while pending
+``rst_n`` released early               282           below 1 s   fails, acknowledge with no command
+``ahb_hresetn`` released early         100           below 1 s   fails, request toggled while pending
+double entry half taken as free        19,618        below 1 s   fails, entry lost uncounted
+refresh bound lowered to 2             1,792,375     20 s        fails, refresh waited too long
+learn bound lowered to 2               1,056,848     10 s        fails, learn waited too long
+sweep bound lowered to 2               1,195,245     13 s        fails, sweep step waited too long
+dynamic copy kept beside a static one  24,045        below 1 s   fails, dynamic copy beside a static copy
+                                                                 after a learn
+sweep invalidates at the second visit  85,629        1 s         fails, entry aged out before its third
+                                                                 sweep visit
+conditional write ignores the key      23,126        below 1 s   fails, conditional write over another key
+=====================================  ============  ==========  ==========================================
 
-The state counts of failing runs vary a little from run to run, because the
-verifier stops at the first error that any of its threads finds.
+The machine was shared during these runs. On it the maintenance model before the
+two-bit age and the conditional write (13,015,100 states) took 164 s. The
+state counts of failing runs vary from run to run, because the verifier stops at
+the first error that any of its threads finds. The maintenance model reaches
+each new path as a cover: an entry with aged 1, an invalidation at the third
+visit, a learn that invalidates a dynamic copy beside a static one, a refused
+conditional write, a conditional write over its own key and a conditional
+delete of a present entry.
 
-The maintenance model found no fault in the ordering rules of the Twiner-UFT
-interface, section 4, with the decisions of section 7.3. The handshake model
-found the failures of section 6.3. Each counterexample is a testbench case
-(Twiner-UFT design review, DR-4).
+The maintenance model found no fault in the rules of the Twiner-UFT interface,
+sections 4 and 5.2, or in the rows of its section 8 that the model holds, with
+the decisions of section 7.3. The handshake model found the failures of section
+6.3. Each counterexample is a testbench case (Twiner-UFT design review, DR-4).
 
 7.3 Decisions
 -------------
 
 Writing the models needed these decisions, which the RTL must follow:
 
-* With two copies of a key, a learn acts on the lowest-numbered copy.
 * The engine writes the words it formed from its read data, and it does not
   read the bucket again before the write.
+* A learn decides on every copy of its key in the bucket as read, and writes
+  the rewritten copy and every invalidated one in the same operation.
+* TABLE_WRITE_IF is a read-modify-write like a learn. It compares the corrected
+  words, so a word with a single-bit error that holds the key is overwritten. A
+  refused command ends after its read and writes nothing.
 * Every operation, CPU commands included, counts toward the three operations
   after which a waiting refresh goes first.
 * A sweep request that finds one waiting is merged with it.
@@ -429,24 +466,37 @@ Writing the models needed these decisions, which the RTL must follow:
 * A CPU write by address is counted as the software's own act, so an entry that
   it overwrites is not a lost entry. The single-slot double write closes the
   window inside one command, but a learn can still land between a software read
-  and the software's write (Twiner-UFT interface, section 8).
+  and a TABLE_WRITE (Twiner-UFT interface, section 8). TABLE_WRITE_IF is then
+  refused instead.
 
 7.4 Limits of the models
 ------------------------
 
 The maintenance model had to be cut to finish in five minutes. It holds one pair
-and one row, so the sweep's walk over rows, pairs three and four, and the
-read-back lane's width are not modeled. It has one learnable key, and software
-writes only static entries, so two dynamic copies and a full bucket of two MAC
-keys are not reached. It allows one bit error and one core reset. It does not
-prove liveness, because the proof did not finish in ten minutes at this size.
-The bounded waits stand in for it, and every operation ends within two free
-slots and the read latency. The result table, the merge, the counters and the
-handshake are outside it. The handshake model abstracts every synchronizer to
-level changes in flight. It takes the two extra register stages as an ordering
-between a cleared toggle and its reset's status, and the minimum reset widths as
-the time for the cleared toggle to arrive, and it checks neither in cycles. The
-unit benches of the two handshake ends in tests/ check the ordering in cycles.
+and one row, so the sweep's walk over rows, pairs three and four, the read-back
+lane's width and a learn whose writes need more than one slot are not modeled.
+It has one learnable key, and software writes only static copies of it, so two
+dynamic copies and a full bucket of two MAC keys are not reached. The check that
+a learn leaves at most one dynamic copy is therefore never exercised. A dynamic
+copy written by software multiplied the state count by seven at a reduced size
+(queue depth 2, two lookup stages, no faults). A full-size version with it,
+which still counted its one core reset, was stopped unfinished after 96 million
+states in 21 minutes.
+
+The conditional commands are modeled for the double entry only. A conditional
+delete writes the encoded invalid word instead of a word with valid 0 and the
+key, and the single-word TABLE_WRITE_IF is not modeled. The sweep never meets
+an entry that software wrote with another age. The model allows one bit error.
+It does not prove liveness, because the proof did not finish in ten minutes at
+this size. The bounded waits stand in for it, and every operation ends within
+two free slots and the read latency. The result table, the merge, the counters
+and the handshake are outside it.
+
+The handshake model abstracts every synchronizer to level changes in flight. It
+takes the two extra register stages as an ordering between a cleared toggle and
+its reset's status, and the minimum reset widths as the time for the cleared
+toggle to arrive, and it checks neither in cycles. The unit benches of the two
+handshake ends in tests/ check the ordering in cycles.
 
 8 Floorplan
 ===========

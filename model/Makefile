@@ -10,7 +10,8 @@ LIMIT   ?= 300
 MODELS  := handshake maint
 MUTANTS := handshake_unordered handshake_short_core_reset \
            handshake_short_fabric_reset maint_double_free maint_refresh_bound \
-           maint_learn_bound maint_sweep_bound
+           maint_learn_bound maint_sweep_bound maint_learn_beside_static \
+           maint_sweep_second_visit maint_write_if_other_key
 
 .PHONY: all mutants clean
 .SECONDARY:
@@ -58,6 +59,9 @@ $(eval $(call mutant,maint_double_free,maint,s/return readable(w) & !w.valid;/re
 $(eval $(call mutant,maint_refresh_bound,maint,s/^  REFRESH_BOUND : 3;/  REFRESH_BOUND : 2;/))
 $(eval $(call mutant,maint_learn_bound,maint,s/^  LEARN_BOUND   : 3;/  LEARN_BOUND   : 2;/))
 $(eval $(call mutant,maint_sweep_bound,maint,s/^  SWEEP_BOUND   : 3;/  SWEEP_BOUND   : 2;/))
+$(eval $(call mutant,maint_learn_beside_static,maint,s/if static_found | i != first then/if i != first then/))
+$(eval $(call mutant,maint_sweep_second_visit,maint,s/^          w.aged := true;/          make_invalid(w);/))
+$(eval $(call mutant,maint_write_if_other_key,maint,s/return readable(old) & (!old.valid | (old.key = k & old.half = half));/return readable(old);/))
 
 $(BUILD)/mutant_%.log: $(BUILD)/mutant_%.verifier
 	if timeout $(LIMIT) $< > $@.part 2>&1; then echo "mutant $* passed"; exit 1; fi

@@ -7,7 +7,6 @@ const
   READ_LATENCY  : 3;
   LOOKUP_STAGES : 4;
   ERRORS        : 1;
-  RESETS        : 1;
   REFRESH_BOUND : 3;
   LEARN_BOUND   : 3;
   SWEEP_BOUND   : 3;
@@ -16,7 +15,8 @@ type
   bank_t    : 0..1;
   key_t     : enum { KEY_A, KEY_D };
   check_t   : enum { CHECK_CLEAN, CHECK_SINGLE, CHECK_DOUBLE };
-  writer_t  : enum { BY_INIT, BY_CPU, BY_LEARN, BY_REFRESH, BY_SWEEP };
+  writer_t  : enum { BY_INIT, BY_CPU, BY_CONDITIONAL, BY_LEARN, BY_REFRESH,
+                     BY_SWEEP };
 
   word_t : record
     valid     : boolean;
@@ -24,13 +24,15 @@ type
     half      : 0..1;
     static    : boolean;
     hit       : boolean;
+    aged      : boolean;
     check     : check_t;
   end;
 
   lookup_t  : enum { LOOKUP_NONE, LOOKUP_OTHER, SOURCE_A };
 
   command_t : enum { CMD_NONE, CMD_READ_PAIR, CMD_WRITE_A_0, CMD_WRITE_A_1,
-                     CMD_WRITE_DOUBLE, CMD_DELETE_DOUBLE };
+                     CMD_WRITE_DOUBLE, CMD_DELETE_DOUBLE, CMD_WRITE_IF_DOUBLE,
+                     CMD_DELETE_IF_DOUBLE };
 
   op_t      : enum { OP_NONE, OP_CPU, OP_REFRESH, OP_LEARN, OP_SWEEP };
   phase_t   : enum { PHASE_READ, PHASE_WAIT, PHASE_WRITE };
@@ -74,7 +76,10 @@ var
   sweep_wait       : 0..SWEEP_BOUND;
 
   errors_left      : 0..ERRORS;
-  resets_left      : 0..RESETS;
+
+  -- checks only, no hardware behind them
+  visits           : array [bank_t] of 0..2;
+  refused          : boolean;
 
 -- ----------------------------------------------------------------------------
 -- words
@@ -106,9 +111,30 @@ begin
        & live(table[1]) & table[1].key = KEY_D & table[1].half = 1;
 end;
 
+function dynamic_fields(w : word_t) : boolean;
+begin
+  return w.valid & w.key != KEY_D & !w.static;
+end;
+
 function dynamic_mac(w : word_t) : boolean;
 begin
-  return live(w) & w.key != KEY_D & !w.static;
+  return readable(w) & dynamic_fields(w);
+end;
+
+function static_copy(w : word_t) : boolean;
+begin
+  return single_entry(w, KEY_A) & w.static;
+end;
+
+function dynamic_copy(w : word_t) : boolean;
+begin
+  return single_entry(w, KEY_A) & !w.static;
+end;
+
+function same_word(a : word_t; b : word_t) : boolean;
+begin
+  return a.valid = b.valid & a.key = b.key & a.half = b.half
+       & a.static = b.static & a.hit = b.hit & a.aged = b.aged;
 end;
 
 procedure make_invalid(var w : word_t);
@@ -119,6 +145,7 @@ begin
   undefine w.half;
   undefine w.static;
   undefine w.hit;
+  undefine w.aged;
 end;
 
 procedure make_entry(var w : word_t; k : key_t; half : 0..1; stat : boolean;
@@ -129,6 +156,7 @@ begin
   w.half := half;
   w.static := stat;
   w.hit := hit;
+  w.aged := false;
   w.check := CHECK_CLEAN;
 end;
 
@@ -146,28 +174,58 @@ begin
     end;
   end;
 
+  -- data
   if isundefined(old.check) then
     assert writer = BY_INIT "power-up contents written by an operation";
   elsif live(old) then
     if !(w.valid & w.key = old.key & w.half = old.half) then
       switch writer
-      case BY_INIT, BY_CPU:
+      case BY_INIT, BY_CPU, BY_CONDITIONAL:
+      case BY_LEARN:
+        -- counted as learn_static or learn_updated
+        if !dynamic_copy(old) then
+          error "entry lost uncounted";
+        end;
       case BY_SWEEP:
-        assert dynamic_mac(old) & !old.hit "sweep removed a live entry";
+        -- counted as aged out, and the age is checked below
+        assert dynamic_mac(old) "sweep removed an entry that it only scrubs";
       else
         error "entry lost uncounted";
       end;
     end;
   end;
 
+  if writer = BY_CONDITIONAL & live(old) then
+    assert old.key = KEY_D & old.half = b "conditional write over another key";
+  end;
+
   if writer = BY_LEARN & live(old) then
     assert old.key != KEY_D "learn split a double entry";
-    assert old.key = w.key & old.half = 0 "learn wrote over another entry";
+    assert old.key = KEY_A & old.half = 0 "learn wrote over another entry";
+    assert !old.static "learn changed a static entry";
   end;
 
   if writer = BY_REFRESH & live(old) then
-    assert dynamic_mac(old) & w.valid & w.key = old.key & w.hit
-      "refresh changed more than the hit bit";
+    assert dynamic_mac(old) & w.valid & w.key = old.key & w.hit & !w.aged
+      "refresh changed more than the age";
+  end;
+
+  -- Age in sweep visits since the entry was last written otherwise. The fields
+  -- are used without the check bits, because an error can arise after the read.
+  if writer = BY_SWEEP & old.valid then
+    if !dynamic_fields(old) then
+      assert same_word(old, w) "sweep changed an entry that it only scrubs";
+    elsif !w.valid then
+      assert visits[b] = 2 "entry aged out before its third sweep visit";
+    else
+      assert visits[b] < 2 "entry kept at its third sweep visit";
+    end;
+  end;
+
+  if writer = BY_SWEEP & dynamic_fields(old) & w.valid then
+    visits[b] := visits[b] + 1;
+  else
+    visits[b] := 0;
   end;
 
   table[b] := w;
@@ -176,6 +234,17 @@ end;
 -- ----------------------------------------------------------------------------
 -- engine
 -- ----------------------------------------------------------------------------
+
+function conditional(c : command_t) : boolean;
+begin
+  return c = CMD_WRITE_IF_DOUBLE | c = CMD_DELETE_IF_DOUBLE;
+end;
+
+-- The valid bit of the new word is not compared.
+function write_allowed(old : word_t; k : key_t; half : 0..1) : boolean;
+begin
+  return readable(old) & (!old.valid | (old.key = k & old.half = half));
+end;
 
 procedure stage_write(b : bank_t; w : word_t);
 begin
@@ -191,7 +260,10 @@ begin
   end;
 end;
 
--- CPU writes need no read, so their words are formed at the start
+-- Plain CPU writes need no read, so their words are formed at the start. The
+-- double entry has static 0 and hit 1, which the sweep must leave alone. A
+-- conditional delete writes the plain invalid word, although its words name
+-- the key.
 procedure form_cpu_write();
 var
   w : word_t;
@@ -203,13 +275,13 @@ begin
   case CMD_WRITE_A_1:
     make_entry(w, KEY_A, 0, true, false);
     stage_write(1, w);
-  case CMD_WRITE_DOUBLE:
+  case CMD_WRITE_DOUBLE, CMD_WRITE_IF_DOUBLE:
     -- both banks of the pair in one slot
-    make_entry(w, KEY_D, 0, true, false);
+    make_entry(w, KEY_D, 0, false, true);
     stage_write(0, w);
-    make_entry(w, KEY_D, 1, true, false);
+    make_entry(w, KEY_D, 1, false, true);
     stage_write(1, w);
-  case CMD_DELETE_DOUBLE:
+  case CMD_DELETE_DOUBLE, CMD_DELETE_IF_DOUBLE:
     make_invalid(w);
     stage_write(0, w);
     stage_write(1, w);
@@ -228,6 +300,16 @@ begin
   undefine op_bank;
   undefine foreign_write;
 
+  -- outcome of a learn
+  if ended = OP_LEARN then
+    assert !((static_copy(table[0]) & dynamic_copy(table[1]))
+           | (dynamic_copy(table[0]) & static_copy(table[1])))
+      "dynamic copy beside a static copy after a learn";
+    assert !(dynamic_copy(table[0]) & dynamic_copy(table[1]))
+      "two dynamic copies after a learn";
+  end;
+
+  -- service bounds
   if cpu_waiting & ended != OP_CPU then
     assert cpu_wait = 0 "CPU command waited for more than the operation in progress";
     cpu_wait := 1;
@@ -296,7 +378,7 @@ begin
     phase := PHASE_READ;
     foreign_write := false;
     if op = OP_CPU then
-      if cpu_command != CMD_READ_PAIR then
+      if cpu_command != CMD_READ_PAIR & !conditional(cpu_command) then
         form_cpu_write();
         phase := PHASE_WRITE;
       end;
@@ -307,29 +389,58 @@ end;
 -- read data has come back over the read-back lane, corrected
 procedure engine_decide();
 var
-  w : word_t;
+  w             : word_t;
+  removed       : word_t;
+  allowed       : boolean;
+  static_found  : boolean;
+  dynamic_found : boolean;
+  first         : bank_t;
 begin
   switch op
   case OP_CPU:
+    if conditional(cpu_command) then
+      allowed := write_allowed(table[0], KEY_D, 0)
+               & write_allowed(table[1], KEY_D, 1);
+      if allowed then
+        form_cpu_write();
+      else
+        refused := true;
+      end;
+    end;
 
   case OP_REFRESH:
     if dynamic_mac(table[op_bank]) then
       w := table[op_bank];
       w.hit := true;
+      w.aged := false;
       w.check := CHECK_CLEAN;
       stage_write(op_bank, w);
     end;
 
   case OP_LEARN:
-    -- the lowest-numbered copy decides, as in the hit select
     make_entry(w, KEY_A, 0, false, true);
-    if single_entry(table[0], KEY_A) then
-      if !table[0].static then
-        stage_write(0, w);
+    make_invalid(removed);
+    static_found := false;
+    dynamic_found := false;
+    for i : bank_t do
+      if static_copy(table[i]) then
+        static_found := true;
+      elsif dynamic_copy(table[i]) & !dynamic_found then
+        dynamic_found := true;
+        first := i;
       end;
-    elsif single_entry(table[1], KEY_A) then
-      if !table[1].static then
-        stage_write(1, w);
+    end;
+
+    -- a static copy wins, else the lowest-numbered dynamic copy is kept
+    if static_found | dynamic_found then
+      for i : bank_t do
+        if dynamic_copy(table[i]) then
+          if static_found | i != first then
+            stage_write(i, removed);
+          else
+            stage_write(i, w);
+          end;
+        end;
       end;
     elsif free(table[0]) then
       stage_write(0, w);
@@ -343,10 +454,12 @@ begin
       if dynamic_mac(w) then
         if w.hit then
           w.hit := false;
-          w.check := CHECK_CLEAN;
+        elsif !w.aged then
+          w.aged := true;
         else
           make_invalid(w);
         end;
+        w.check := CHECK_CLEAN;
         stage_write(i, w);
       elsif readable(w) & w.check = CHECK_SINGLE then
         w.check := CHECK_CLEAN;
@@ -370,7 +483,11 @@ begin
     if write_mask[i] then
       switch op
       case OP_CPU:
-        write_bank(i, write_data[i], BY_CPU);
+        if conditional(cpu_command) then
+          write_bank(i, write_data[i], BY_CONDITIONAL);
+        else
+          write_bank(i, write_data[i], BY_CPU);
+        end;
       case OP_REFRESH:
         write_bank(i, write_data[i], BY_REFRESH);
       case OP_LEARN:
@@ -411,6 +528,7 @@ begin
   refresh_wait := 0;
   learn_wait := 0;
   sweep_wait := 0;
+  refused := false;
   init_active := true;
 end;
 
@@ -420,7 +538,9 @@ begin
   undefine table;
   clear_engine();
   errors_left := ERRORS;
-  resets_left := RESETS;
+  for i : bank_t do
+    visits[i] := 0;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -438,6 +558,8 @@ ruleset lookup : lookup_t; learn : boolean; sweep : boolean; command : command_t
     hit  : boolean;
     bank : bank_t;
   begin
+    refused := false;
+
     -- new requests
     if learn then
       learn_waiting := true;
@@ -535,11 +657,12 @@ ruleset b : bank_t; double : boolean do
   end;
 end;
 
+-- Core resets are not counted. The init overwrites the bucket at the next
+-- edge, so a budget would only repeat the states from the start state.
 rule "core reset"
-  resets_left > 0
+  true
 ==>
 begin
-  resets_left := resets_left - 1;
   clear_engine();
 end;
 
@@ -547,7 +670,7 @@ end;
 -- properties
 -- ----------------------------------------------------------------------------
 
--- software writes static entries only, and learns write dynamic ones
+-- software writes static MAC entries only, and learns write dynamic ones
 invariant "one copy of a key unless software wrote one"
   !init_active ->
   forall k : key_t do
@@ -555,6 +678,7 @@ invariant "one copy of a key unless software wrote one"
     -> (table[0].static | table[1].static)
   end;
 
+-- pipeline, faults and bounds
 cover "lookup reads the old word during a learn"
   op = OP_LEARN & phase = PHASE_WRITE & lookup_pipe[1].refresh;
 cover "two copies after a CPU write races a learn"
@@ -571,3 +695,29 @@ cover "learn at its bound"
   learn_wait = LEARN_BOUND - 1 & learn_waiting;
 cover "sweep step at its bound"
   sweep_wait = SWEEP_BOUND - 1 & sweep_waiting;
+
+-- two-bit age
+cover "aged entry in the bucket"
+  !init_active & exists b : bank_t do dynamic_mac(table[b]) & table[b].aged end;
+cover "sweep invalidates at the third visit"
+  op = OP_SWEEP & phase = PHASE_WRITE
+  & exists b : bank_t do write_mask[b] & !write_data[b].valid & visits[b] = 2 end;
+cover "sweep scrubs a double entry with static 0"
+  op = OP_SWEEP & phase = PHASE_WRITE
+  & exists b : bank_t do write_mask[b] & live(table[b]) & table[b].key = KEY_D end;
+
+-- learn with two copies
+cover "learn invalidates a dynamic copy beside a static copy"
+  op = OP_LEARN & phase = PHASE_WRITE
+  & (static_copy(table[0]) | static_copy(table[1]))
+  & exists b : bank_t do write_mask[b] & !write_data[b].valid end;
+
+-- conditional write
+cover "conditional write refused"
+  refused;
+cover "conditional write over the same key"
+  op = OP_CPU & phase = PHASE_WRITE & conditional(cpu_command)
+  & exists b : bank_t do write_mask[b] & live(table[b]) end;
+cover "conditional delete of a present entry"
+  op = OP_CPU & phase = PHASE_WRITE & cpu_command = CMD_DELETE_IF_DOUBLE
+  & double_entry();
