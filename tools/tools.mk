@@ -8,7 +8,9 @@ SYNTH   ?= gatesyn
 PNR     ?= laypnr
 SIM     ?= poppy
 EQUIV   ?= eqcheck
-THREADS ?= 4
+# Every stage records its thread count, because placement and routing can
+# differ with it, so the default is the count that the recorded runs used.
+THREADS ?= 8
 BUILD   ?= build
 
 empty :=
