@@ -2,7 +2,7 @@
 # layout.mk : layout stages, views and hand-off rules
 # ----------------------------------------------------------------------------
 
-THREADS      ?= 4
+THREADS      ?= 8
 BUILD        ?= build
 PYTHON       ?= python3
 OPENROAD     ?= openroad

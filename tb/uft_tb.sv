@@ -327,12 +327,26 @@ module uft_tb;
     return model_result[index];
   endfunction
 
+  // Bank of the returned hit, the even bank for a pair, or -1 for a miss. The lowest-numbered
+  // hit is returned. The static flags go unused in the base revision.
+  function automatic int hit_choice(input logic [BANKS-1:0] hits, input logic [BANKS-1:0] statics);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (hits[bank]) begin
+        return bank;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic outcome_t model_lookup(input logic [1:0] key_type, input key_t key_data,
                                             input bit side_effects);
     outcome_t outcome;
     key_t key;
     decoded_t word [BANKS];
     bit known [BANKS];
+    logic [BANKS-1:0] hits;
+    logic [BANKS-1:0] statics;
+    int chosen;
     logic [7:0] row;
     key = mask_key(key_type, key_data);
     outcome.hash = hash_key(key_type, key);
@@ -349,29 +363,37 @@ module uft_tb;
         outcome.error = 1'b1;
       end
     end
-    for (int bank = 0; bank < BANKS && !outcome.hit; bank++) begin
-      row = pair_row(outcome.hash, bank / 2);
+
+    // hits and their static flags, a pair's on its even bank
+    hits = '0;
+    statics = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      statics[bank] = word[bank].data[F_STATIC];
       if (is_double(key_type)) begin
-        if (bank % 2 == 0 && known[bank] && known[bank + 1] && !word[bank].uncorrectable &&
-            !word[bank + 1].uncorrectable &&
-            double_match(word[bank].data, word[bank + 1].data, key_type, key)) begin
-          outcome.hit = 1'b1;
-          outcome.bank = bank;
-          outcome.data = result_word(word[bank + 1].data[F_HIGH_INDEX +: 10]);
+        hits[bank] = bank % 2 == 0 && known[bank] && known[bank + 1] && !word[bank].uncorrectable &&
+                     !word[bank + 1].uncorrectable &&
+                     double_match(word[bank].data, word[bank + 1].data, key_type, key);
+      end else begin
+        hits[bank] = known[bank] && !word[bank].uncorrectable && single_match(word[bank].data, key_type, key);
+      end
+    end
+
+    chosen = hit_choice(hits, statics);
+    if (chosen >= 0) begin
+      row = pair_row(outcome.hash, chosen / 2);
+      outcome.hit = 1'b1;
+      outcome.bank = chosen;
+      if (is_double(key_type)) begin
+        outcome.data = result_word(word[chosen + 1].data[F_HIGH_INDEX +: 10]);
+      end else if (key_type == TYPE_MAC) begin
+        outcome.data = mac_result(word[chosen].data[F_MAC_DEST +: 16], word[chosen].data[F_STATIC],
+                                  word[chosen].data[F_HIT], outcome.group, chosen, row);
+        if (side_effects && key_data[MAC_SOURCE_BIT] && !word[chosen].data[F_STATIC] &&
+            !word[chosen].data[F_HIT]) begin
+          model_queue_refresh(outcome.group, chosen, row);
         end
-      end else if (known[bank] && !word[bank].uncorrectable && single_match(word[bank].data, key_type, key)) begin
-        outcome.hit = 1'b1;
-        outcome.bank = bank;
-        if (key_type == TYPE_MAC) begin
-          outcome.data = mac_result(word[bank].data[F_MAC_DEST +: 16], word[bank].data[F_STATIC],
-                                    word[bank].data[F_HIT], outcome.group, bank, row);
-          if (side_effects && key_data[MAC_SOURCE_BIT] && !word[bank].data[F_STATIC] &&
-              !word[bank].data[F_HIT]) begin
-            model_queue_refresh(outcome.group, bank, row);
-          end
-        end else begin
-          outcome.data = result_word(word[bank].data[F_IPV4_INDEX +: 10]);
-        end
+      end else begin
+        outcome.data = result_word(word[chosen].data[F_IPV4_INDEX +: 10]);
       end
     end
     if (side_effects) begin
@@ -3161,15 +3183,15 @@ module uft_tb;
       check_lookup(TYPE_MAC, newcomer);
     endtask
 
-    // A MAC key of the group whose bucket is free in every bank.
-    function automatic key_t find_free_bucket(input int group);
+    // A key of the group whose bucket is free in every bank.
+    function automatic key_t find_free_bucket(input int group, input logic [1:0] kind = TYPE_MAC);
       key_t key;
       hash_t hash;
       logic [7:0] row;
       bit taken;
       for (int attempt = 0; attempt < 2000; attempt++) begin
-        key = find_key(TYPE_MAC, group);
-        hash = hash_key(TYPE_MAC, key);
+        key = find_key(kind, group);
+        hash = hash_key(kind, key);
         taken = 1'b0;
         for (int bank = 0; bank < BANKS; bank++) begin
           row = pair_row(hash, bank / 2);
@@ -3179,7 +3201,7 @@ module uft_tb;
           return key;
         end
       end
-      fail($sformatf("bench: no MAC key of group %0d with a free bucket", group));
+      fail($sformatf("bench: no key of type %0d in group %0d with a free bucket", kind, group));
       return key;
     endfunction
 
@@ -3220,13 +3242,15 @@ module uft_tb;
     task automatic learn_copies();
       key_t key;
       string label;
+      int chosen;
 
       label = "learned copy under a static one";
       key = find_free_bucket(0);
       learn(key, 16'hA001);
       settle(60);
       cpu_table_write(0, 5, entry_row(TYPE_MAC, key, 5), mac_entry(key, 16'hA0F5, 1'b1, 1'b0));
-      expect_copy(label, key, 0, 1'b0, 16'hA001);
+      chosen = hit_choice(8'b0010_0001, 8'b0010_0000);
+      expect_copy(label, key, chosen, chosen == 5, chosen == 5 ? 16'hA0F5 : 16'hA001);
       learn_counted(label, key, 16'hA002, CNT_LEARN_STATIC);
       expect_mac_word(label, 0, 0, key, 1'b0);
       expect_mac_word(label, 0, 5, key, 1'b1);
@@ -3277,12 +3301,102 @@ module uft_tb;
       settle(60);
       cpu_table_write(0, 3, entry_row(TYPE_MAC, key, 3), mac_entry(key, 16'hE0F3, 1'b0, 1'b1));
       cpu_table_write(0, 6, entry_row(TYPE_MAC, key, 6), mac_entry(key, 16'hE0F6, 1'b1, 1'b0));
-      expect_copy(label, key, 0, 1'b0, 16'hE001);
+      chosen = hit_choice(8'b0100_1001, 8'b0100_0000);
+      expect_copy(label, key, chosen, chosen == 6, chosen == 6 ? 16'hE0F6 : 16'hE001);
       learn_counted(label, key, 16'hE002, CNT_LEARN_STATIC);
       expect_mac_word(label, 0, 0, key, 1'b0);
       expect_mac_word(label, 0, 3, key, 1'b0);
       expect_mac_word(label, 0, 6, key, 1'b1);
       expect_copy(label, key, 6, 1'b1, 16'hE0F6);
+    endtask
+
+    // Copies of a MAC key written by TABLE_WRITE alone, since a learn would invalidate the
+    // dynamic ones. A dynamic copy has hit 0 and aged 1, so a source hit that returns it
+    // queues a refresh. Both lookups must return the copy that the hit choice names, and
+    // refresh_done steps only when that copy is dynamic.
+    task automatic mac_copies(input string label, input int group, input logic [BANKS-1:0] copies,
+                              input logic [BANKS-1:0] statics);
+      key_t key;
+      key_t source;
+      logic [15:0] dest [BANKS];
+      int chosen;
+      logic [31:0] refreshes_before;
+      logic [31:0] refreshes_after;
+      observed_t seen;
+
+      key = find_free_bucket(group);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        dest[bank] = {4'h7, 4'(group), 4'h0, 4'(bank)};
+        if (copies[bank]) begin
+          cpu_table_write(group, bank, entry_row(TYPE_MAC, key, bank),
+                          mac_entry(key, dest[bank], statics[bank], 1'b0, !statics[bank]));
+        end
+      end
+      chosen = hit_choice(copies, statics);
+      $display("%s: copies %08b, static %08b, bank %0d expected", label, copies, statics, chosen);
+      cpu_counter_read(CNT_REFRESH_DONE, refreshes_before);
+
+      // destination lookup, then source lookup
+      source = key;
+      source[MAC_SOURCE_BIT] = 1'b1;
+      for (int pass = 0; pass < 2; pass++) begin
+        observed_queue.delete();
+        lookup(TYPE_MAC, pass ? source : key, CHECK_EXACT, '0, 1'b1);
+        wait_lookups();
+        if (observed_queue.size() != 1) begin
+          fail({label, ": lookup has no result"});
+          continue;
+        end
+        seen = observed_queue.pop_front();
+        expect_equal($sformatf("%s, %s lookup: hit, bank, static and destination", label,
+                               pick(pass, "source", "destination")),
+                     {seen.hit, seen.data[23:20], seen.data[16], seen.data[15:0]},
+                     {1'b1, 4'(chosen), statics[chosen], dest[chosen]});
+      end
+      settle(60);
+      cpu_counter_read(CNT_REFRESH_DONE, refreshes_after);
+      expect_equal({label, ": refresh_done step"}, refreshes_after - refreshes_before, !statics[chosen]);
+
+      // only a returned dynamic copy is made fresh
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (copies[bank] && !statics[bank]) begin
+          check_age($sformatf("%s, bank %0d", label, bank), group, bank, entry_row(TYPE_MAC, key, bank),
+                    bank == chosen ? 2'b10 : 2'b01);
+        end else if (copies[bank]) begin
+          check_table_read(group, bank, entry_row(TYPE_MAC, key, bank));
+        end
+      end
+    endtask
+
+    // Pair copies of a double key, each with a result word of its own.
+    task automatic double_copies(input string label, input logic [1:0] kind, input int group,
+                                 input logic [BANKS-1:0] copies, input logic [BANKS-1:0] statics);
+      key_t key;
+      int index [BANKS];
+      int chosen;
+      observed_t seen;
+
+      key = find_free_bucket(group, kind);
+      for (int bank = 0; bank < BANKS; bank += 2) begin
+        if (copies[bank]) begin
+          new_result(index[bank]);
+          cpu_table_write(group, bank, entry_row(kind, key, bank), double_first(kind, key, statics[bank], 1'b0),
+                          1'b1, double_second(kind, key, index[bank][9:0], statics[bank], 1'b0));
+        end
+      end
+      chosen = hit_choice(copies, statics);
+      $display("%s: copies %08b, static %08b, pair %0d expected", label, copies, statics, chosen / 2);
+
+      observed_queue.delete();
+      lookup(kind, key, CHECK_EXACT, '0, 1'b1);
+      wait_lookups();
+      if (observed_queue.size() != 1) begin
+        fail({label, ": lookup has no result"});
+        return;
+      end
+      seen = observed_queue.pop_front();
+      expect_equal($sformatf("%s: hit and result word of pair %0d", label, chosen / 2),
+                   {seen.hit, seen.data}, {1'b1, model_result[index[chosen]]});
     endtask
 
     task automatic run_learn();
@@ -3340,7 +3454,7 @@ module uft_tb;
       check_lookup(TYPE_MAC, key);
       check_counters("after learns");
 
-      // two hits in one group: the lowest bank or pair wins
+      // two hits in one group
       phase_name = "two hits";
       key = find_key(TYPE_MAC, 0);
       cpu_table_write(0, 5, entry_row(TYPE_MAC, key, 5), mac_entry(key, 16'hAAAA, 1'b1, 1'b0));
@@ -3361,6 +3475,16 @@ module uft_tb;
                         ipv4_entry(key, index[9:0], 1'b0, 1'b0));
         check_lookup(TYPE_IPV4, key);
       end
+
+      // copies beside a static one, written with no learn between
+      phase_name = "static copies";
+      mac_copies("dynamic copy under a static one", 0, 8'b0010_0001, 8'b0010_0000);
+      mac_copies("dynamic copy under two static ones", 1, 8'b0100_1010, 8'b0100_1000);
+      mac_copies("two static copies", 2, 8'b1001_0000, 8'b1001_0000);
+      mac_copies("two dynamic copies", 3, 8'b0000_0101, 8'b0000_0000);
+      double_copies("dynamic IPv6 pair under a static one", TYPE_IPV6, 2, 8'b0100_0100, 8'b0100_0000);
+      double_copies("dynamic exact-match pair under a static one", TYPE_EXACT, 3, 8'b0001_0001, 8'b0001_0000);
+      check_counters("after static copies");
 
       phase_name = "learn over copies";
       learn_copies();
