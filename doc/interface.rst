@@ -256,6 +256,13 @@ valid, has half 0, the lookup's type and the lookup's key. A double lookup
 the lookup's type, with half 0 and 1, and together hold the key. When more
 than one bank or pair hits, the lowest-numbered one is returned.
 
+The ECO revision (the Twiner-UFT specification, section 12) changes only this
+choice. When more than one bank or pair hits and at least one of them is
+static, the lowest-numbered static one is returned. Otherwise the
+lowest-numbered one is returned, as in the base revision. ``res_hit``,
+``res_error`` and the refresh rule are unchanged, so a source hit that returns
+a static entry queues no refresh.
+
 4 Maintenance
 =============
 

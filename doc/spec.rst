@@ -683,3 +683,30 @@ input of ``uft_hit_select``, so the change is combinational and adds no flop.
 Spare gates are placed beside the select. The ECO may add or move at most 300
 cells per group, and the macros, pins, power grid and clock tree stay as they
 are.
+
+Both revisions ship. The base revision's RTL, scripts and databases stay as
+they are, so make rebuilds them unchanged. The ECO's RTL change is the patch
+``eco/uft_hit_select.patch``, and its test changes are patches beside it. make
+applies them to a copy of the tree, from which the ECO's own sign-off
+configurations (``signoff/uft_group_eco.toml`` and ``signoff/uft_top_eco.toml``)
+take their RTL and testbench.
+
+The layout change is a script on the routed base group. In the gates the
+patched choice is a mask in front of the select's existing logic. A bank's
+hit stays when the bank is static or when no static bank hits::
+
+    masked_hit[b] = hit[b] & (static[b] | ~|(hit & static))
+
+The stage-8 hit and static registers drive QN only, so the mask is built on
+the inverted flags: a two-input NOR for each bank, a four-input OR for each
+half of the banks, and an AO221 for each bank that gives the inverted masked
+hit. The same hit registers also feed the maintenance engine and the scan
+chains. ``flow/eco.py`` follows each hit register's loads to the registers
+that they reach, moves only the loads that reach the select's registers
+alone to the masked nets, and clones each gate that reaches both, so the
+engine and the chains keep the unmasked flags. ``flow/eco.tcl`` applies these
+edits to the routed database, places the new cells beside what they connect
+to, sizes and buffers the new paths and the select's own gates behind them
+with every other cell and net held, and routes the touched nets again. The
+top's layout does not change. Its GDS is merged again with the ECO's group,
+and its timing reads the ECO's group views.
