@@ -13,3 +13,19 @@ uft_group,setup_slack_ns,0.015002
 uft_group,synth_cells,18127
 uft_group,timed_endpoints,22436
 uft_group,wire_length_um,453024
+uft_top,bench_cycles,18651
+uft_top,bench_lookup_mlps,1100.1
+uft_top,cell_area_um2,3389.19
+uft_top,core_area_um2,186328
+uft_top,die_area_um2,186328
+uft_top,excepted_endpoints,4304
+uft_top,exceptions,14
+uft_top,hold_slack_ns,0.013101
+uft_top,max_delays_ns,0.9
+uft_top,multicycles,3
+uft_top,period_ns,0.909
+uft_top,power_mw,271.659
+uft_top,setup_slack_ns,0.019397
+uft_top,synth_cells,12325
+uft_top,timed_endpoints,20120
+uft_top,wire_length_um,745565
