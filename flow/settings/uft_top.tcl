@@ -50,8 +50,13 @@ set MIN_ROUTING_LAYER    M2
 set MAX_ROUTING_LAYER    M7
 set SUPPLY_PIN_LAYER     M9
 set GRID_RAILS           {M1 M2}
-set GRID_STRAPS          {M5 0.120 5.4 0.300  M7 0.544 10.8 2.0  M8 1.600 40.0 10.0  M9 1.600 40.0 10.0}
-set GRID_CONNECTS        {M1 M2 -  M2 M5 -  M5 M8 -  M7 M8 -  M8 M9 {-cut_pitch 0.114}}
+# M8 runs in narrow straps every 5.4 um, so that the strip's M5 straps and the
+# groups' M7 straps reach the mesh within 2.7 um, and so that the M6 landing
+# of each M5-to-M8 stack stays under the 640 nm height that M6 allows. The via
+# arrays keep their cuts 80 nm apart for the 45 nm cut spacing of the deck.
+set GRID_STRAPS          {M5 0.120 5.4 0.300  M7 0.544 10.8 2.0  M8 0.600 5.4 1.0  M9 1.600 40.0 10.0}
+set GRID_CONNECTS        {M1 M2 -  M2 M5 -  M5 M8 {-cut_pitch {0.08 0.08}}  M7 M8 {-cut_pitch {0.08 0.08}}
+                          M8 M9 {-cut_pitch 0.114}}
 set GRID_MACROS          {uft_group M6 M7 {-cut_pitch {0.08 0.08}}  fakeram_256x64 M4 M5 -}
 set EXTRA_LAYER_RC       {M8 8.4e-3 M9 8.9e-3}
 
