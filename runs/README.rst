@@ -24,6 +24,10 @@ R04    ``uft_group``  routed, sign-off        +50.1     0        +10.8    0     
 R05    ``uft_group``  routed, SIGNOFF PASS    +50.1     0        +10.8    0         0      15,273
 R06    ``uft_top``    routed                  -100.6    -100.6   +13.4    33 (d)    0      131,608
 R07    ``uft_top``    sign-off, no verdict    -103.9    -103.9   +13.2    (a)       (a)    131,608
+R08    ``uft_group``  routed, SIGNOFF PASS    +15.0     0        +13.1    0         0      15,239
+R09    ``uft_top``    routed, sign-off fail   +19.4     0        +13.1    0         0      131,329
+R10    ``uft_top``    routed, sign-off fail   +12.1     0        +13.1    0         0      131,420
+R11    ECO group      routed, SIGNOFF OPEN    +16.7     0        +13.1    0         0      15,246
 =====  =============  ======================  ========  =======  =======  ========  =====  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -31,4 +35,7 @@ levels together. (b) The group's cell and macro area; the
 top's is 4,313 um2 without the groups. (c) The top's placement-time global
 route left 7% of the die above capacity near the south strip, up to 151%.
 (d) Tracks left over at global route with no layer held back; the detailed
-router closed them.
+router closed them. From R08 on, setup and hold are the sign-off command's,
+and the area is its cell and macro area. R09 failed on its grid (17,801 DRC
+markers of the deck, 5.61% of drop), R10 on one DRC marker of the deck, and
+R11 is open on one undecided proof (each record gives the lines).

@@ -13,19 +13,35 @@ uft_group,setup_slack_ns,0.015002
 uft_group,synth_cells,18127
 uft_group,timed_endpoints,22436
 uft_group,wire_length_um,453024
+uft_group-eco,bench_cycles,18651
+uft_group-eco,bench_lookup_mlps,1100.1
+uft_group-eco,cell_area_um2,4010.04
+uft_group-eco,core_area_um2,31282.8
+uft_group-eco,die_area_um2,31282.8
+uft_group-eco,eco_cells_added_or_moved,112
+uft_group-eco,eco_cells_changed,218
+uft_group-eco,excepted_endpoints,0
+uft_group-eco,exceptions,4
+uft_group-eco,hold_slack_ns,0.013057
+uft_group-eco,period_ns,0.909
+uft_group-eco,power_mw,60.2803
+uft_group-eco,setup_slack_ns,0.016703
+uft_group-eco,synth_cells,18241
+uft_group-eco,timed_endpoints,22436
+uft_group-eco,wire_length_um,454369
 uft_top,bench_cycles,18651
 uft_top,bench_lookup_mlps,1100.1
-uft_top,cell_area_um2,3389.19
+uft_top,cell_area_um2,3480.13
 uft_top,core_area_um2,186328
 uft_top,die_area_um2,186328
 uft_top,excepted_endpoints,4304
 uft_top,exceptions,14
-uft_top,hold_slack_ns,0.013101
+uft_top,hold_slack_ns,0.013099
 uft_top,max_delays_ns,0.9
 uft_top,multicycles,3
 uft_top,period_ns,0.909
-uft_top,power_mw,271.659
-uft_top,setup_slack_ns,0.019397
+uft_top,power_mw,271.643
+uft_top,setup_slack_ns,0.012074
 uft_top,synth_cells,12325
 uft_top,timed_endpoints,20120
-uft_top,wire_length_um,745565
+uft_top,wire_length_um,743186
