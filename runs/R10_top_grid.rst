@@ -52,3 +52,21 @@ all pass: flat timing in both modes at SS and FF (func setup +31.6 ps at SS,
 hold +13.7 ps at FF), scan shift through all 24 chains, the four-state reset
 check, and the targets (49.2% group utilization, channels 10.15 um, SLVT
 15.1% of 133,091 cells, 1.27 times the estimate).
+
+Three mutants of the top's draws survive, above both bars (96.7% and
+90.0%). They stay listed here without a new test:
+
+* 31, ``state == STATE_WRITE`` stuck at 1 in the engine's ``write_next``.
+  ``write_pending`` is non-zero only in that state, so the read of the state
+  adds nothing; the mutant is taken as equivalent, which the command's proof
+  did not decide.
+* 91, the dispatch's command words loaded in every cycle. The command unit
+  changes those words only when it takes a new command, which it does only
+  after every group has finished the last one, so a group never samples a
+  word that differs; the dispatch unit bench, which is not part of these
+  draws, holds the words to that rule.
+* 97, ``reply_load`` inverted in the engine. The write bus is then loaded in
+  almost every cycle instead of at the decision. No bench run showed a
+  difference, and no argument was completed that none exists; a test that
+  delays the write slot of a multi-pair operation between its pairs may
+  reach it.
