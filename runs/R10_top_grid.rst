@@ -53,8 +53,9 @@ hold +13.7 ps at FF), scan shift through all 24 chains, the four-state reset
 check, and the targets (49.2% group utilization, channels 10.15 um, SLVT
 15.1% of 133,091 cells, 1.27 times the estimate).
 
-Three mutants of the top's draws survive, above both bars (96.7% and
-90.0%). They stay listed here without a new test:
+Three mutants of the top's draws survived in this run, above both bars
+(96.7% and 90.0%). The first two stay listed here without a new test, and
+the third got one:
 
 * 31, ``state == STATE_WRITE`` stuck at 1 in the engine's ``write_next``.
   ``write_pending`` is non-zero only in that state, so the read of the state
@@ -65,8 +66,13 @@ Three mutants of the top's draws survive, above both bars (96.7% and
   after every group has finished the last one, so a group never samples a
   word that differs; the dispatch unit bench, which is not part of these
   draws, holds the words to that rule.
-* 97, ``reply_load`` inverted in the engine. The write bus is then loaded in
-  almost every cycle instead of at the decision. No bench run showed a
-  difference, and no argument was completed that none exists; a test that
-  delays the write slot of a multi-pair operation between its pairs may
-  reach it.
+* 97, ``reply_load`` inverted in the engine of ``u_group3``. The write bus
+  is then loaded in almost every cycle instead of at the decision, so a
+  write whose slot a lookup delays takes the wrong words. The flood run kept
+  only group 0 busy, so no group 3 write was ever delayed. The run now starves
+  the engine of every group in turn with lookups to that group at 81%, over
+  sweep steps and learns that write all four pairs, and reads every word
+  back. A run of bench and mutants alone on the same RTL then caught it, and
+  only 31 and 91 survived; a copy of the engine with the fault in every group
+  fails the new phase in all four groups, and passes it with the lookups
+  turned off.

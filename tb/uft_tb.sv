@@ -3018,6 +3018,73 @@ module uft_tb;
     // Run: learn flood
     // ----------------------------------------------------------------------
 
+    // Every MAC key goes to the group, and its engine writes several pairs per operation while
+    // lookups take 81% of its slots, so most pair writes wait for a later slot.
+    task automatic starved_writes(input int group);
+      localparam int SWEPT_ROWS = 32;
+      localparam int LEARN_KEYS = 8;
+      key_t learned [LEARN_KEYS];
+      logic [7:0] row;
+      int bank;
+      int state;
+
+      phase_name = $sformatf("starved writes g%0d", group);
+      for (int index = 0; index < 16; index++) begin
+        cpu_map_write(index, group);
+      end
+
+      // every word of the row changes at the step
+      for (int index = 0; index < SWEPT_ROWS; index++) begin
+        row = 8'(8 * index + 2 * group + 1);
+        for (bank = 0; bank < BANKS; bank++) begin
+          state = (index + bank) % 3;
+          cpu_table_write(group, bank, row, mac_entry(random_key(TYPE_MAC), 16'(random32()), 1'b0,
+                                                      state == 0, state == 2));
+        end
+      end
+
+      // one dynamic copy in each pair, a static one in pair 3 for every fourth key
+      for (int index = 0; index < LEARN_KEYS; index++) begin
+        learned[index] = find_key(TYPE_MAC, group);
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          bank = 2 * pair + index % 2;
+          cpu_table_write(group, bank, entry_row(TYPE_MAC, learned[index], bank),
+                          mac_entry(learned[index], 16'(random32()), pair == 3 && index % 4 == 3, 1'b0, 1'b1));
+        end
+      end
+
+      // learns under traffic
+      traffic_to_group(group, 81);
+      for (int index = 0; index < LEARN_KEYS; index++) begin
+        learn(learned[index], 16'(random32()));
+      end
+      wait_learns();
+      repeat (600) @(negedge clk);
+      traffic_stop();
+      for (int index = 0; index < LEARN_KEYS; index++) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          bank = 2 * pair + index % 2;
+          check_raw_read(group, bank, entry_row(TYPE_MAC, learned[index], bank));
+        end
+      end
+
+      // sweep pass under traffic
+      traffic_to_group(group, 81);
+      sweep_pass(60000);
+      traffic_stop();
+      for (int index = 0; index < SWEPT_ROWS; index++) begin
+        for (bank = 0; bank < BANKS; bank++) begin
+          check_raw_read(group, bank, 8'(8 * index + 2 * group + 1));
+        end
+      end
+      for (int index = 0; index < LEARN_KEYS; index++) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          bank = 2 * pair + index % 2;
+          check_raw_read(group, bank, entry_row(TYPE_MAC, learned[index], bank));
+        end
+      end
+    endtask
+
     task automatic run_flood();
       key_t station_key;
       key_t canary;
@@ -3073,6 +3140,10 @@ module uft_tb;
       lookup(TYPE_MAC, station_key, CHECK_STATION, 16'h5A5A);
       lookup(TYPE_MAC, canary, CHECK_EXACT);
       wait_lookups();
+
+      for (int group = 0; group < GROUPS; group++) begin
+        starved_writes(group);
+      end
       $display("FIGURE cycles %0d", cycle);
     endtask
 
