@@ -99,6 +99,12 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final_gds.stamp
 	  || { tail -n 20 $(ECO_TOP_DIR)/6_final_gds.log; exit 1; }
 	@tail -n 1 $(ECO_TOP_DIR)/6_final_gds.log
 
+# The ECO's top database is the base's, copied, so that the frozen check has
+# a start of its own to compare with.
+$(ECO_TOP_DIR)/6_final.def: $(BUILD)/uft_top/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ---------------------------------------------------------------- equivalence
 
 $(ECO_GROUP_DIR)/equiv.inputs: $(ECO_GROUP_DIR)/6_final.v $(ECO_SRC)/applied FORCE
@@ -117,7 +123,7 @@ eco-route:   $(ECO_GROUP_DIR)/6_final.odb
 eco-gds:     $(ECO_GROUP_DIR)/6_final.gds $(ECO_GROUP_DIR)/reports/6_final.png
 eco-views:   $(ECO_GROUP_VIEWS)
 eco-equiv:   $(ECO_GROUP_DIR)/equiv.pass
-eco-top-gds: $(ECO_TOP_DIR)/6_final.gds
+eco-top-gds: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.def
 eco:         eco-tree eco-synth eco-gds eco-views eco-equiv eco-top-gds
 
 # Both levels of the ECO revision, the group first. Every run goes on after

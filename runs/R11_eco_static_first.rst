@@ -85,5 +85,19 @@ routed ECO netlist against the patched RTL. The item stands in
 Not run on the ECO revision: the own checks (flat timing with the ECO group,
 scan shift, the reset check and the targets), and the project's own
 equivalence target ``make eco-equiv``, which gave no answer (exit 2) after
-36 minutes. The top's ECO run (``signoff/uft_top_eco.toml``) was still
-running when this record was written.
+36 minutes.
+
+3 Top with the ECO's groups
+===========================
+
+The top's ECO configuration ran in full on the top of R10 with the ECO
+group's views and GDS. Its verdict is ``SIGNOFF FAIL uft_top-eco: 26
+passed; failed: frozen, drc, goals; open: levels``. Timing with the ECO
+group's views met every mode and corner (setup +12.1 ps at SS, hold
++13.1 ps), and the drop, LVS, bench, coverage and mutants passed. The DRC
+marker is the base top's (R10). Levels is open because the ECO group is
+open. Frozen and goals failed in the configuration: its frozen start was the
+final layout itself, which the command refuses, so no frozen figure was
+measured. The ECO's make rules now copy the base top's DEF into the ECO's
+own folder, which the configuration names as its layout. That change has
+not had a run.

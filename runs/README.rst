@@ -28,6 +28,7 @@ R08    ``uft_group``  routed, SIGNOFF PASS    +15.0     0        +13.1    0     
 R09    ``uft_top``    routed, sign-off fail   +19.4     0        +13.1    0         0      131,329
 R10    ``uft_top``    routed, sign-off fail   +12.1     0        +13.1    0         0      131,420
 R11    ECO group      routed, SIGNOFF OPEN    +16.7     0        +13.1    0         0      15,246
+R11    ECO top        sign-off fail           +12.1     0        +13.1    0         0      131,420
 =====  =============  ======================  ========  =======  =======  ========  =====  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both

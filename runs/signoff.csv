@@ -45,3 +45,19 @@ uft_top,setup_slack_ns,0.012074
 uft_top,synth_cells,12325
 uft_top,timed_endpoints,20120
 uft_top,wire_length_um,743186
+uft_top-eco,bench_cycles,18651
+uft_top-eco,bench_lookup_mlps,1100.1
+uft_top-eco,cell_area_um2,3480.13
+uft_top-eco,core_area_um2,186328
+uft_top-eco,die_area_um2,186328
+uft_top-eco,excepted_endpoints,4304
+uft_top-eco,exceptions,14
+uft_top-eco,hold_slack_ns,0.013099
+uft_top-eco,max_delays_ns,0.9
+uft_top-eco,multicycles,3
+uft_top-eco,period_ns,0.909
+uft_top-eco,power_mw,271.657
+uft_top-eco,setup_slack_ns,0.012074
+uft_top-eco,synth_cells,12325
+uft_top-eco,timed_endpoints,20120
+uft_top-eco,wire_length_um,743186

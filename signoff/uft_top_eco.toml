@@ -10,7 +10,7 @@ design  = "designs/uft_top_eco.json"
 # group, and its timing reads the ECO's group views.
 [files]
 synth = "build/uft_top/synth.v"
-def   = "build/uft_top/6_final.def"
+def   = "build/uft_top_eco/6_final.def"
 gds   = "build/uft_top_eco/6_final.gds"
 
 # ---------------------------------------------------------------- ECO
