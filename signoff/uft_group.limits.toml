@@ -28,3 +28,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ---------------------------------------------------------------- goals
+
+# outline frozen with the RTL: 160.92 x 194.40 um, the partition at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31283

@@ -97,3 +97,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lookup_mlps"
 min = 893
+
+# outline frozen with the RTL: four partitions at 50% utilization, 10.15 um channels,
+# the south strip and the west column; 699.19 x 266.49 um
+[[goal]]
+figure = "die_area_um2"
+max = 186330
