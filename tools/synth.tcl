@@ -46,6 +46,14 @@ set_layout_estimate -figures {leak_price 0.6}
 foreach module $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $module
 }
+# The SEC-DED units are built each by itself, with the ports of the text, so
+# that a tree that differs only in another unit (the static-first ECO patches
+# the hit select) rebuilds them gate for gate and an equivalence proof meets
+# two correction networks of the same form. They hold no registers, so the
+# flat netlist keeps every register name.
+if {$top eq "uft_group"} {
+    set_keep_hierarchy -ports uft_ecc_decode uft_ecc_encode
+}
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -61,7 +69,7 @@ synthesize -stages $out_dir/synth_stages
 
 # ---------------------------------------------------------------- results
 
-write_netlist $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v
 report_results                  > $out_dir/synth_results.txt
 report_cell_usage -flat         > $out_dir/synth_cells.txt
 report_checks -path_count 20    > $out_dir/synth_paths.txt
