@@ -128,7 +128,16 @@ $$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/views.stamp
 	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/6_final.odb CORNER=$$* \
 	  $(LAYOUT_PNR) -exit flow/views.tcl > $$($(1)_DIR)/7_views_$$*.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/7_views_$$*.log; exit 1; }
-$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_SS.lib
+$$($(1)_DIR)/$(1)_abstract.lef: $$($(1)_DIR)/$(1)_SS.lib
+
+# The clamped abstract and the block's metal past its outline, from the GDS
+$$($(1)_DIR)/$(1)_lef.stamp: flow/abstract_edges.py $$($(1)_DIR)/$(1)_abstract.lef $$($(1)_DIR)/6_final.gds layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_lef.stamp
+	$(PYTHON) flow/abstract_edges.py --lef $$($(1)_DIR)/$(1)_abstract.lef --gds $$($(1)_DIR)/6_final.gds \
+	  --lyt $(LAYOUT_LYT) --output $$@ > $$($(1)_DIR)/7_abstract_edges.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/7_abstract_edges.log; exit 1; }
+	@tail -n 1 $$($(1)_DIR)/7_abstract_edges.log
 
 $$($(1)_DIR)/reports/6_final.png: flow/picture.tcl $$($(1)_DIR)/6_final.def
 	env SETTINGS=$$($(1)_SETTINGS) BUILD_ROOT=$(BUILD) DEF_FILE=$$($(1)_DIR)/6_final.def IMAGE_FILE=$$@ \
