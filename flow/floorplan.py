@@ -87,25 +87,65 @@ def plan_groups(settings, sizes, lines):
         lines.append("set slot(%s,%d,) {%.3f %.3f R0}"
                      % (settings["GROUP_MASTER"], index, west + index * step, strip))
 
-    # result banks in facing pairs, centred under the result pins
     ram_w, ram_h = sizes[settings["RESULT_MASTER"]]
-    ram_channel = settings["RESULT_CHANNEL_UM"]
     banks = settings["RESULT_BANKS"]
+    lines.append("set slot_pattern(%s) {g_bank\\W*\\[(\\d+)\\W*\\]()}" % settings["RESULT_MASTER"])
+    if settings.get("RESULT_PLACE", "strip") == "west":
+        plan_result_column(settings, lines, ram_w, ram_h, banks, west, height)
+    elif settings.get("RESULT_PLACE", "strip") == "row":
+        plan_result_row(settings, lines, ram_w, ram_h, banks, width, strip)
+    else:
+        plan_result_strip(settings, lines, ram_w, ram_h, banks, width, strip)
+    macro_area = count * group_w * group_h + banks * ram_w * ram_h
+    return width * height, macro_area
+
+
+def plan_result_strip(settings, lines, ram_w, ram_h, banks, width, strip):
+    """Result banks in facing pairs in the south strip, under the result pins."""
+    ram_channel = settings["RESULT_CHANNEL_UM"]
     pair_w = 2 * ram_w + ram_channel
     row_w = (banks // 2) * pair_w + (banks // 2 - 1) * settings["RESULT_GAP_UM"]
     left = snap(settings["RESULT_CENTRE"] * width - row_w / 2, SITE_WIDTH)
     y = snap_up(settings["RESULT_LIFT_UM"], M4_PITCH)
     if y + ram_h > strip - 2 * settings["MACRO_HALO_UM"]:
         raise SystemExit("result banks do not fit under the groups")
-    lines.append("set slot_pattern(%s) {g_bank\\W*\\[(\\d+)\\W*\\]()}" % settings["RESULT_MASTER"])
     for bank in range(banks):
         pair, side = divmod(bank, 2)
         x = left + pair * (pair_w + settings["RESULT_GAP_UM"]) + side * (ram_w + ram_channel)
         orient = settings["MACRO_EVEN_ORIENT"] if side == 0 else settings["MACRO_ODD_ORIENT"]
         lines.append("set slot(%s,%d,) {%.3f %.3f %s}"
                      % (settings["RESULT_MASTER"], bank, x, y, orient))
-    macro_area = count * group_w * group_h + banks * ram_w * ram_h
-    return width * height, macro_area
+
+
+def plan_result_column(settings, lines, ram_w, ram_h, banks, west, height):
+    """Result banks stacked in the west column, pins facing the column's logic."""
+    x = snap(west - settings["RESULT_CHANNEL_UM"] - ram_w, SITE_WIDTH)
+    top = height - settings["NORTH_MARGIN_UM"] - settings["RESULT_LIFT_UM"]
+    for bank in range(banks):
+        y = snap(top - (bank + 1) * ram_h - bank * settings["RESULT_GAP_UM"], M4_PITCH)
+        if x < 0 or y < 0:
+            raise SystemExit("result banks do not fit in the west column")
+        lines.append("set slot(%s,%d,) {%.3f %.3f %s}"
+                     % (settings["RESULT_MASTER"], bank, x, y, settings["RESULT_COLUMN_ORIENT"]))
+
+
+def plan_result_row(settings, lines, ram_w, ram_h, banks, width, strip):
+    """Result banks turned on their side in one row along the south edge,
+    under the result pins, so that they take a third of their height."""
+    orient = settings["RESULT_ROW_ORIENT"]
+    if orient in ("R90", "R270"):
+        ram_w, ram_h = ram_h, ram_w
+    gap = settings["RESULT_GAP_UM"]
+    row_w = banks * ram_w + (banks - 1) * gap
+    left = snap(settings["RESULT_CENTRE"] * width - row_w / 2, SITE_WIDTH)
+    y = snap_up(settings["RESULT_LIFT_UM"], M4_PITCH)
+    if y + ram_h > strip - 2 * settings["MACRO_HALO_UM"]:
+        raise SystemExit("result banks do not fit under the groups")
+    for bank in range(banks):
+        # on the block step, so that the top-edge pins of a bank turned
+        # clockwise stand on M5 tracks
+        x = snap(left + bank * (ram_w + gap), BLOCK_X_STEP)
+        lines.append("set slot(%s,%d,) {%.3f %.3f %s}" % (settings["RESULT_MASTER"], bank, x, y, orient))
 
 
 def main():

@@ -231,10 +231,16 @@ def check_groups(check, settings, layout, sizes):
         if not match:
             problems.append("%s is no result bank" % name)
             continue
-        planned = settings["MACRO_EVEN_ORIENT"] if int(match.group(1)) % 2 == 0 else settings["MACRO_ODD_ORIENT"]
+        place = settings.get("RESULT_PLACE", "strip")
+        if place == "row":
+            planned = settings["RESULT_ROW_ORIENT"]
+        elif place == "west":
+            planned = settings["RESULT_COLUMN_ORIENT"]
+        else:
+            planned = settings["MACRO_EVEN_ORIENT"] if int(match.group(1)) % 2 == 0 else settings["MACRO_ODD_ORIENT"]
         if layout.components[name]["orient"] != planned:
             problems.append("%s is %s, planned %s" % (name, layout.components[name]["orient"], planned))
-        if box[3] > settings["SOUTH_STRIP_UM"]:
+        if place != "west" and box[3] > settings["SOUTH_STRIP_UM"]:
             problems.append("%s reaches out of the south strip" % name)
     if len(rams) != settings["RESULT_BANKS"]:
         problems.append("%d result banks, planned %d" % (len(rams), settings["RESULT_BANKS"]))
