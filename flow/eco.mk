@@ -77,15 +77,7 @@ $(ECO_GROUP_DIR)/uft_group_%.lib: $(ECO_GROUP_DIR)/views.stamp
 	env $(ECO_ENV) INPUT_DB=$(ECO_GROUP_DIR)/6_final.odb CORNER=$* \
 	  $(LAYOUT_PNR) -exit flow/views.tcl > $(ECO_GROUP_DIR)/7_views_$*.log 2>&1 \
 	  || { tail -n 20 $(ECO_GROUP_DIR)/7_views_$*.log; exit 1; }
-$(ECO_GROUP_DIR)/uft_group_abstract.lef: $(ECO_GROUP_DIR)/uft_group_SS.lib
-$(ECO_GROUP_DIR)/uft_group_lef.stamp: flow/abstract_edges.py $(ECO_GROUP_DIR)/uft_group_abstract.lef \
-                                      $(ECO_GROUP_DIR)/6_final.gds layout-force
-	$(layout_stamp)
-$(ECO_GROUP_DIR)/uft_group.lef: $(ECO_GROUP_DIR)/uft_group_lef.stamp
-	$(PYTHON) flow/abstract_edges.py --lef $(ECO_GROUP_DIR)/uft_group_abstract.lef --gds $(ECO_GROUP_DIR)/6_final.gds \
-	  --lyt $(LAYOUT_LYT) --output $@ > $(ECO_GROUP_DIR)/7_abstract_edges.log 2>&1 \
-	  || { tail -n 20 $(ECO_GROUP_DIR)/7_abstract_edges.log; exit 1; }
-	@tail -n 1 $(ECO_GROUP_DIR)/7_abstract_edges.log
+$(ECO_GROUP_DIR)/uft_group.lef: $(ECO_GROUP_DIR)/uft_group_SS.lib
 
 $(ECO_GROUP_DIR)/reports/6_final.png: flow/picture.tcl $(ECO_GROUP_DIR)/6_final.def
 	env SETTINGS=flow/settings/uft_group.tcl BUILD_ROOT=$(BUILD) DEF_FILE=$(ECO_GROUP_DIR)/6_final.def IMAGE_FILE=$@ \

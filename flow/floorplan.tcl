@@ -40,6 +40,34 @@ if {$placed != [array size slot]} {
   error "placed $placed macros for [array size slot] slots"
 }
 
+# ---------------------------------------------------------------- block edges
+# The grid's via stacks on a partition's edge rails reach up to 23 nm past
+# its outline, which its abstract does not show. They are obstructions here,
+# so that the router keeps its spacing to them.
+if {[info exists BLOCK_EDGES]} {
+  foreach {master file} $BLOCK_EDGES {
+    source $file
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      if {[$inst getOrient] ne "R0"} {
+        error "[$inst getName] is [$inst getOrient], and its edges are drawn for R0"
+      }
+      lassign [$inst getLocation] origin_x origin_y
+      foreach box $block_edges {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+          [expr {$origin_x + round($x0 * $dbu)}] [expr {$origin_y + round($y0 * $dbu)}] \
+          [expr {$origin_x + round($x1 * $dbu)}] [expr {$origin_y + round($y1 * $dbu)}]
+        incr count
+      }
+    }
+    puts "obstructions at the edges of $master: $count"
+  }
+}
+
 # ---------------------------------------------------------------- taps
 tapcell -distance $TAP_DISTANCE_UM \
   -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -128,16 +128,7 @@ $$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/views.stamp
 	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/6_final.odb CORNER=$$* \
 	  $(LAYOUT_PNR) -exit flow/views.tcl > $$($(1)_DIR)/7_views_$$*.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/7_views_$$*.log; exit 1; }
-$$($(1)_DIR)/$(1)_abstract.lef: $$($(1)_DIR)/$(1)_SS.lib
-
-# The clamped abstract and the block's metal past its outline, from the GDS
-$$($(1)_DIR)/$(1)_lef.stamp: flow/abstract_edges.py $$($(1)_DIR)/$(1)_abstract.lef $$($(1)_DIR)/6_final.gds layout-force
-	$$(layout_stamp)
-$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_lef.stamp
-	$(PYTHON) flow/abstract_edges.py --lef $$($(1)_DIR)/$(1)_abstract.lef --gds $$($(1)_DIR)/6_final.gds \
-	  --lyt $(LAYOUT_LYT) --output $$@ > $$($(1)_DIR)/7_abstract_edges.log 2>&1 \
-	  || { tail -n 20 $$($(1)_DIR)/7_abstract_edges.log; exit 1; }
-	@tail -n 1 $$($(1)_DIR)/7_abstract_edges.log
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_SS.lib
 
 $$($(1)_DIR)/reports/6_final.png: flow/picture.tcl $$($(1)_DIR)/6_final.def
 	env SETTINGS=$$($(1)_SETTINGS) BUILD_ROOT=$(BUILD) DEF_FILE=$$($(1)_DIR)/6_final.def IMAGE_FILE=$$@ \
@@ -184,7 +175,20 @@ GROUP_VIEWS := $(BUILD)/uft_group/uft_group.lef $(foreach corner,$(LAYOUT_CORNER
 TOP_NETLIST ?= $(BUILD)/uft_top/synth.v
 TOP_SDC     := constraints/uft_top_func.sdc constraints/uft_top_crossings.sdc constraints/uft_ocv.sdc
 
-$(eval $(call layout_level,uft_top,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_VIEWS) $(BUILD)/uft_group/6_final.gds))
+# The group's metal past its outline, which its abstract leaves out, becomes
+# obstructions of the top.
+GROUP_EDGES := $(BUILD)/uft_group/uft_group_edges.tcl
+
+$(BUILD)/uft_group/uft_group_edges.stamp: flow/block_edges.py $(BUILD)/uft_group/6_final.gds \
+                                          $(BUILD)/uft_group/uft_group.lef layout-force
+	$(layout_stamp)
+$(GROUP_EDGES): $(BUILD)/uft_group/uft_group_edges.stamp
+	$(PYTHON) flow/block_edges.py --lef $(BUILD)/uft_group/uft_group.lef --gds $(BUILD)/uft_group/6_final.gds \
+	  --lyt $(LAYOUT_LYT) --output $@ > $(BUILD)/uft_group/7_block_edges.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/uft_group/7_block_edges.log; exit 1; }
+	@tail -n 1 $(BUILD)/uft_group/7_block_edges.log
+
+$(eval $(call layout_level,uft_top,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_VIEWS) $(GROUP_EDGES) $(BUILD)/uft_group/6_final.gds))
 
 TOP_VIEWS := $(BUILD)/uft_top/uft_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/uft_top/uft_top_$(corner).lib)
 

@@ -37,11 +37,9 @@ proc clamp_obstructions {path} {
   close $handle
 }
 
-# Metal that reaches past the outline (via pads of the grid at the edge
-# rails) is added from the GDS by abstract_edges.py, which writes the LEF.
 if {$corner eq [lindex $REPAIR_CORNERS 0]} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/${DESIGN_NAME}_abstract.lef
-  clamp_obstructions $build_dir/${DESIGN_NAME}_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/$DESIGN_NAME.lef
+  clamp_obstructions $build_dir/$DESIGN_NAME.lef
 }
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \
   $build_dir/${DESIGN_NAME}_$corner.lib

@@ -17,22 +17,24 @@ set GROUP_MASTER         uft_group
 set GROUP_COUNT          4
 set GROUP_CHANNEL_UM     10.0
 set WEST_COLUMN_UM       25.0
-# The result banks stand turned clockwise in one row along the south edge,
-# pins up, and block M1 to M4 for 17 um instead of 42. The strip then holds
-# the wires into the groups' south pins at 50 um, where 72 um was needed with
-# the banks upright (trials in flow/settings/trials).
-set SOUTH_STRIP_UM       50.0
+# The result banks block M1 to M4 for 42 um of the strip height. At 50 um
+# the wires into the groups' south pins above them overflowed global
+# routing fourfold, and at 58 um they fit on the placement. Behind the
+# routed groups' views, the clock tree and the repairs, 58 um left 20,140
+# tracks over 115% and 76,000 markers at the first detailed-route pass.
+# The trials in flow/settings/trials, a 50 um strip with the banks in the
+# west column or turned on their side, failed on timing or pin access.
+set SOUTH_STRIP_UM       72.0
 set EAST_MARGIN_UM       0.0
 set NORTH_MARGIN_UM      0.0
 set RESULT_MASTER        fakeram_256x64
-set RESULT_PLACE         row
-set RESULT_ROW_ORIENT    R270
 set RESULT_BANKS         4
 set RESULT_CENTRE        0.56
 set RESULT_CHANNEL_UM    12.0
-set RESULT_GAP_UM        3.0
-set RESULT_LIFT_UM       1.0
+set RESULT_GAP_UM        4.0
+set RESULT_LIFT_UM       4.0
 set MACRO_HALO_UM        1.0
+set BLOCK_EDGES          "uft_group $::env(BUILD_ROOT)/uft_group/uft_group_edges.tcl"
 set MACRO_EVEN_ORIENT    MY
 set MACRO_ODD_ORIENT     R0
 set TAP_DISTANCE_UM      25
@@ -58,11 +60,7 @@ set GRID_RAILS           {M1 M2}
 set GRID_STRAPS          {M5 0.120 5.4 0.300  M7 0.544 10.8 2.0  M8 0.600 5.4 1.0  M9 1.600 40.0 10.0}
 set GRID_CONNECTS        {M1 M2 -  M2 M5 -  M5 M8 {-cut_pitch {0.08 0.08}}  M7 M8 {-cut_pitch {0.08 0.08}}
                           M8 M9 {-cut_pitch 0.114}}
-# The turned banks' M4 supply pins run north-south like every core strap, so
-# their own M6 straps cross them and reach the M7 straps.
-set GRID_MACROS          {uft_group M6 M7 {-cut_pitch {0.08 0.08}}  fakeram_256x64 M4 M6 -
-                          fakeram_256x64 M6 M7 {-cut_pitch {0.34 0.08}}}
-set GRID_MACRO_STRAPS    {fakeram_256x64 M6 0.288 5.4 1.0}
+set GRID_MACROS          {uft_group M6 M7 {-cut_pitch {0.08 0.08}}  fakeram_256x64 M4 M5 -}
 set EXTRA_LAYER_RC       {M8 8.4e-3 M9 8.9e-3}
 
 # ---------------------------------------------------------------- scan

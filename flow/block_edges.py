@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# abstract_edges.py : block metal past the outline into the abstract
+# block_edges.py : block metal past its outline, for the parent
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -9,7 +9,7 @@ import sys
 
 import klayout.db as db
 
-# layers of the abstract that a parent's router sees
+# layers that a parent's router sees
 LAYERS = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 
 
@@ -71,22 +71,14 @@ def edge_of(box, width, height):
     return "east"
 
 
-def add_obstructions(text, found):
-    lines = []
-    for name in LAYERS:
-        if name not in found:
-            continue
-        lines.append("    LAYER %s ;" % name)
-        for x0, y0, x1, y1 in found[name]:
-            lines.append("     RECT  %.4f %.4f %.4f %.4f ;" % (x0, y0, x1, y1))
-    block = "\n".join(lines)
-    match = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
-    if match:
-        return text[:match.end(2)] + block + "\n" + text[match.end(2):]
-    end = re.search(r"^END\s+\S+\s*$", text, re.M)
-    if not end:
-        raise SystemExit("FAIL the abstract has no END of its macro")
-    return text[:end.start()] + "  OBS\n" + block + "\n  END\n" + text[end.start():]
+def write_edges(path, design, found):
+    with open(path, "w") as handle:
+        handle.write("# %s metal past its outline, written by block_edges.py from its GDS\n" % design)
+        handle.write("set block_edges {\n")
+        for name in LAYERS:
+            for x0, y0, x1, y1 in found.get(name, []):
+                handle.write("  {%s %.4f %.4f %.4f %.4f}\n" % (name, x0, y0, x1, y1))
+        handle.write("}\n")
 
 
 def main():
@@ -109,8 +101,8 @@ def main():
         raise SystemExit("FAIL %s has %d top cells" % (args.gds, len(tops)))
     found = outside_boxes(layout, tops[0], layers, width, height)
 
-    with open(args.output, "w") as handle:
-        handle.write(add_obstructions(text, found))
+    design = re.search(r"^MACRO\s+(\S+)", text, re.M)
+    write_edges(args.output, design.group(1) if design else "block", found)
 
     # summary by layer and edge
     for name in LAYERS:
@@ -124,7 +116,7 @@ def main():
         print("%s: %d boxes past the outline (%s), up to %.1f nm"
               % (name, len(found[name]), ", ".join("%s %d" % item for item in sorted(edges.items())),
                  1000 * reach))
-    print("%s: %d obstructions added" % (args.output, sum(len(boxes) for boxes in found.values())))
+    print("%s: %d boxes past the outline" % (args.output, sum(len(boxes) for boxes in found.values())))
 
 
 if __name__ == "__main__":
