@@ -1,6 +1,6 @@
 --- a/model/uft_model.py
 +++ b/model/uft_model.py
-@@ -243,7 +243,9 @@
+@@ -241,7 +241,9 @@
          decoded = [self.read(group, bank, rows[bank // 2]) for bank in range(BANKS)]
          error = any(bad for _, _, bad in decoded)
          result = Lookup(error=error)

@@ -1,6 +1,6 @@
 --- a/tb/uft_tb.sv
 +++ b/tb/uft_tb.sv
-@@ -328,9 +328,14 @@
+@@ -325,9 +325,14 @@
    endfunction
  
    // Bank of the returned hit, the even bank for a pair, or -1 for a miss. The lowest-numbered

@@ -214,10 +214,8 @@ class UftModel:
     def write_data(self, group, bank, row, data):
         self.words[group][bank][row] = encode(data)
 
-    def invalidate(self, group, bank, row, data):
-        """Clears the valid bit and keeps the other bits. The interface leaves them open, so a
-        design may write the encoded invalid word instead."""
-        self.write_data(group, bank, row, data & ~1)
+    def invalidate(self, group, bank, row):
+        self.words[group][bank][row] = INVALID_WORD
 
     # lookup
     def _single_match(self, data, key_type, key):
@@ -309,7 +307,7 @@ class UftModel:
                 if bank == kept:
                     self.write_data(group, bank, row, mac_entry(key, dest, 0, 1))
                 else:
-                    self.invalidate(group, bank, row, decoded[bank][0])
+                    self.invalidate(group, bank, row)
             if static:
                 self.counters["learn_static"] += 1
                 return "static", group, static[0], rows[static[0] // 2]
@@ -331,6 +329,9 @@ class UftModel:
                 self._uncorrectable()
                 continue
             changed = corrected
+            if corrected:
+                self.counters["ecc_corrected"] += 1
+
             # two-bit age of a dynamic MAC entry: hit 0, then aged 1, then invalid
             if data & 1 and field(data, F_TYPE, 2) == TYPE_MAC and not field(data, F_STATIC, 1):
                 if field(data, F_HIT, 1):
@@ -338,11 +339,10 @@ class UftModel:
                 elif not field(data, F_AGED, 1):
                     data |= 1 << F_AGED
                 else:
-                    data &= ~1
+                    self.invalidate(group, bank, row)
                     self.counters["aged_out"] += 1
+                    continue
                 changed = True
-            if corrected:
-                self.counters["ecc_corrected"] += 1
             if changed:
                 self.write_data(group, bank, row, data)
 

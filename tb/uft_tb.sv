@@ -248,8 +248,6 @@ module uft_tb;
 
   word_t       model_word [GROUPS][BANKS][ROWS];
   bit          word_unknown [GROUPS][BANKS][ROWS];
-  word_t       cleared_word [GROUPS][BANKS][ROWS];
-  bit          cleared [GROUPS][BANKS][ROWS];
   logic [63:0] model_result [RESULTS];
   bit          result_known [RESULTS];
   logic [1:0]  model_map [MAP_SIZE];
@@ -269,7 +267,6 @@ module uft_tb;
         for (int row = 0; row < ROWS; row++) begin
           model_word[group][bank][row] = invalid_word();
           word_unknown[group][bank][row] = 1'b0;
-          cleared[group][bank][row] = 1'b0;
         end
       end
       refresh_queue[group].delete();
@@ -440,21 +437,8 @@ module uft_tb;
 
   typedef enum int {LEARN_ADDED, LEARN_UPDATED, LEARN_STATIC, LEARN_FULL} learn_outcome_e;
 
-  // The interface does not say what an invalidated word holds beside valid 0. The reference
-  // keeps the other bits, and a read that shows the encoded invalid word instead is taken as
-  // long as the word has not been written since.
-  function automatic void model_invalidate(input int group, input int bank, input int row, input data_t data);
-    data[F_VALID] = 1'b0;
-    model_word[group][bank][row] = encode(data);
-    cleared_word[group][bank][row] = model_word[group][bank][row];
-    cleared[group][bank][row] = 1'b1;
-  endfunction
-
-  function automatic void take_cleared(input int group, input int bank, input int row, input word_t seen);
-    if (cleared[group][bank][row] && model_word[group][bank][row] === cleared_word[group][bank][row] &&
-        seen === invalid_word()) begin
-      model_word[group][bank][row] = seen;
-    end
+  function automatic void model_invalidate(input int group, input int bank, input int row);
+    model_word[group][bank][row] = invalid_word();
   endfunction
 
   // Every copy of the key in the bucket is found first. A static copy stays and every dynamic
@@ -497,7 +481,7 @@ module uft_tb;
         if (first_static < 0 && index == first_dynamic) begin
           model_word[group][index][row] = encode(mac_entry(key, dest, 1'b0, 1'b1));
         end else begin
-          model_invalidate(group, index, row, word[index].data);
+          model_invalidate(group, index, row);
         end
       end
       if (first_static >= 0) begin
@@ -548,7 +532,7 @@ module uft_tb;
             end else if (!word.data[F_AGED]) begin
               word.data[F_AGED] = 1'b1;
             end else begin
-              model_invalidate(group, bank, row, word.data);
+              model_invalidate(group, bank, row);
               model_counter[CNT_AGED_OUT]++;
               continue;
             end
@@ -1505,10 +1489,6 @@ module uft_tb;
       command(CMD_TABLE_READ, double_entry, table_address(group, bank, row), '0, 0, double_entry ? 8 : 4,
               rdata, status);
       last_table_read = rdata;
-      take_cleared(group, bank, row, rdata[127:0]);
-      if (double_entry) begin
-        take_cleared(group, bank + 1, row, rdata[255:128]);
-      end
       first = decode(model_word[group][bank][row]);
       second = double_entry ? decode(model_word[group][bank + 1][row]) : '0;
       if (first.uncorrectable) begin
@@ -1537,7 +1517,6 @@ module uft_tb;
     task automatic check_raw_read(input int group, input int bank, input int row);
       word_t word;
       cpu_raw_read(group, bank, row, word);
-      take_cleared(group, bank, row, word);
       expect_equal($sformatf("TABLE_READ_RAW g%0d b%0d r%02h", group, bank, row), word,
                    model_word[group][bank][row]);
     endtask
@@ -4293,7 +4272,7 @@ module uft_tb;
         fail($sformatf("station 0 word %032h is not a live dynamic entry of its key", word));
       end
       model_word[0][0][row] = word;
-      model_invalidate(0, 1, row, mac_entry(station[1], dest[1], 1'b0, 1'b0, 1'b1));
+      model_invalidate(0, 1, row);
       check_raw_read(0, 1, row);
       check_lookup(TYPE_MAC, station[0]);
       check_lookup(TYPE_MAC, station[1]);
