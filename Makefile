@@ -8,7 +8,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth synth-group synth-top equiv-group equiv-group-placed equiv-top \
         model bench early early-group early-top validate function-group function-top \
-        gate-group gate-group-cases gate-case ci signoff readme-picture unit-tests
+        gate-group gate-group-cases gate-case ci signoff pictures-doc unit-tests
 
 SIGNOFF := signoff
 
@@ -168,16 +168,24 @@ gate-case:
 
 # ---------------------------------------------------------------- sign-off of every level
 
-# Rebuilds both levels to GDS and the hand-off views, then runs the sign-off
-# command on each level, the group first, and the own checks. Every step runs
-# even when an earlier one fails, and the target fails if any does.
+# Rebuilds both revisions to GDS and their views, then runs the sign-off
+# command on each level, groups first because the tops judge their levels
+# from the groups' runs, then the own checks of both revisions, the ECO's
+# frozen macros and grid, its own equivalence proof, and the hand-off. Every
+# step runs even when an earlier one fails, and the target fails if any does.
 SIGNOFF_LEVEL_JOBS ?= 8
+SIGNOFF_FLAGS      ?= --record
+SIGNOFF_CONFIGS    := uft_group uft_group_eco uft_top uft_top_eco
 
-signoff: route-group gds-group views-group route-top gds-top handoff
+signoff: route-group gds-group views-group route-top gds-top views-top eco
 	@status=0; \
-	$(SIGNOFF) run signoff/uft_group.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(BUILD)/signoff/uft_group || status=1; \
-	$(SIGNOFF) run signoff/uft_top.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(BUILD)/signoff/uft_top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
+	for step in own-checks own-checks-eco check-eco-frozen check-eco-frozen-cases eco-equiv handoff; do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "$$step failed"; }; \
+	done; \
 	exit $$status
 
 # ---------------------------------------------------------------- unit tests
@@ -186,16 +194,37 @@ signoff: route-group gds-group views-group route-top gds-top handoff
 unit-tests:
 	UNIT_BUILD=$(BUILD)/units bash tests/run_units.sh
 
-# ---------------------------------------------------------------- README picture
+# ---------------------------------------------------------------- pictures
 
-# The small picture at the head of the README, drawn from the routed group.
-doc/images/uft_group_final.png: $(BUILD)/uft_group/6_final.def flow/picture.tcl
-	@mkdir -p $(@D)
-	SETTINGS=flow/settings/uft_group.tcl BUILD_ROOT=$(BUILD) DEF_FILE=$< IMAGE_FILE=$@ PICTURE_WIDTH=480 \
+# The routed layouts of both revisions and the top strip's congestion at
+# global route, drawn for the documents. Each picture is made by the target
+# named here, and the congestion map by its own global route of the top's
+# placement after the clock tree.
+DOC_PICTURES := doc/images/uft_top_final.png doc/images/uft_group_final.png doc/images/uft_group_eco_final.png \
+                doc/images/uft_top_strip_congestion.png
+
+define doc_picture
+	@mkdir -p $(@D) $(BUILD)/pictures
+	SETTINGS=$(1) BUILD_ROOT=$(BUILD) DEF_FILE=$(2) IMAGE_FILE=$@ PICTURE_WIDTH=$(3) \
 	  HIDDEN="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
-	  > $(BUILD)/uft_group/readme_picture.log 2>&1 || { tail -n 20 $(BUILD)/uft_group/readme_picture.log; exit 1; }
+	  > $(BUILD)/pictures/$(notdir $@).log 2>&1 || { tail -n 20 $(BUILD)/pictures/$(notdir $@).log; exit 1; }
+endef
 
-readme-picture: doc/images/uft_group_final.png
+doc/images/uft_top_final.png: $(BUILD)/uft_top/6_final.def flow/picture.tcl
+	$(call doc_picture,flow/settings/uft_top.tcl,$<,1400)
+doc/images/uft_group_final.png: $(BUILD)/uft_group/6_final.def flow/picture.tcl
+	$(call doc_picture,flow/settings/uft_group.tcl,$<,600)
+doc/images/uft_group_eco_final.png: $(BUILD)/uft_group_eco/6_final.def flow/picture.tcl
+	$(call doc_picture,flow/settings/uft_group.tcl,$<,600)
+
+# The strip only: the groups above it are blocked on every signal layer.
+doc/images/uft_top_strip_congestion.png: $(BUILD)/uft_top/4_cts.def flow/congestion_picture.tcl
+	@mkdir -p $(@D) $(BUILD)/pictures
+	SETTINGS=flow/settings/uft_top.tcl BUILD_ROOT=$(BUILD) DEF_FILE=$< IMAGE_FILE=$@ PICTURE_WIDTH=1400 \
+	  PICTURE_AREA="0 0 699.19 80" QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -exit flow/congestion_picture.tcl \
+	  > $(BUILD)/pictures/$(notdir $@).log 2>&1 || { tail -n 20 $(BUILD)/pictures/$(notdir $@).log; exit 1; }
+
+pictures-doc: $(DOC_PICTURES)
 
 # ---------------------------------------------------------------- CI
 

@@ -107,10 +107,13 @@ $(ECO_TOP_DIR)/6_final.def: $(BUILD)/uft_top/6_final.def
 
 # ---------------------------------------------------------------- equivalence
 
-$(ECO_GROUP_DIR)/equiv.inputs: $(ECO_GROUP_DIR)/6_final.v $(ECO_SRC)/applied FORCE
-	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION),$< $(RTL_uft_group_eco) $(EQUIV_SCRIPTS))
+# The hints are the stages of the patched RTL's own synthesis: with the base's
+# stages the proof found no relation for the hit select's registers and gave
+# no answer after 37 minutes.
+$(ECO_GROUP_DIR)/equiv.inputs: $(ECO_GROUP_DIR)/6_final.v $(ECO_GROUP_DIR)/synth/synth.v $(ECO_SRC)/applied FORCE
+	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION),$< $(ECO_GROUP_DIR)/synth/synth.v $(RTL_uft_group_eco) $(EQUIV_SCRIPTS))
 $(ECO_GROUP_DIR)/equiv.pass: $(ECO_GROUP_DIR)/equiv.inputs
-	$(call prove_equivalent,uft_group,$(ECO_GROUP_DIR)/6_final.v,$(ECO_GROUP_DIR)/equiv,$(RTL_uft_group_eco),clk,rst_n,,,$(BUILD)/uft_group/synth_stages)
+	$(call prove_equivalent,uft_group,$(ECO_GROUP_DIR)/6_final.v,$(ECO_GROUP_DIR)/equiv,$(RTL_uft_group_eco),clk,rst_n,,,$(ECO_GROUP_DIR)/synth/synth_stages)
 	touch $@
 
 # ---------------------------------------------------------------- targets
@@ -124,12 +127,13 @@ eco-gds:     $(ECO_GROUP_DIR)/6_final.gds $(ECO_GROUP_DIR)/reports/6_final.png
 eco-views:   $(ECO_GROUP_VIEWS)
 eco-equiv:   $(ECO_GROUP_DIR)/equiv.pass
 eco-top-gds: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.def
-eco:         eco-tree eco-synth eco-gds eco-views eco-equiv eco-top-gds
+eco:         eco-tree eco-synth eco-gds eco-views eco-top-gds
 
-# Both levels of the ECO revision, the group first. Every run goes on after
-# a failure, and the target fails if any does.
+# Both levels of the ECO revision, the group first, and its own proof.
+# Every step goes on after a failure, and the target fails if any does.
 eco-signoff: eco
 	@status=0; \
 	$(SIGNOFF) run signoff/uft_group_eco.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(BUILD)/signoff/uft_group_eco || status=1; \
 	$(SIGNOFF) run signoff/uft_top_eco.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(BUILD)/signoff/uft_top_eco || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status

@@ -148,6 +148,20 @@ check-targets:
 	  --level uft_top $(call own_input,$(OWN_DEF_uft_top) $(OWN_NETLIST_uft_top)) signoff/uft_top.limits.toml \
 	  --lef $(OWN_LEFS)
 
+# ---------------------------------------------------------------- ECO revision
+
+# The same checks with the ECO's group in the base top, whose layout the
+# ECO leaves as it is, and the reset check on the patched RTL.
+ECO_RESET_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/uft_top_eco.json"))["files"]))')
+
+.PHONY: own-checks-eco
+
+own-checks-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks OWN_DIR=$(BUILD)/own_checks_eco \
+	  OWN_NETLIST_uft_group=$(BUILD)/uft_group_eco/6_final.v OWN_DEF_uft_group=$(BUILD)/uft_group_eco/6_final.def \
+	  OWN_SPEF_uft_group_SS=$(BUILD)/uft_group_eco/6_final_SS.spef OWN_SPEF_uft_group_FF=$(BUILD)/uft_group_eco/6_final_FF.spef \
+	  RESET_RTL="$(ECO_RESET_RTL)"
+
 # ---------------------------------------------------------------- bad inputs
 
 # Each case is a sed script that edits one input. Its header names the input
@@ -183,3 +197,61 @@ own-case-$(2):
 endef
 
 $(foreach case,$(OWN_CASES),$(eval $(call own_case,$(case),$(basename $(notdir $(case))))))
+
+# ---------------------------------------------------------------- ECO frozen
+
+ECO_FROZEN_BASE  ?= $(BUILD)/uft_group/6_final.def
+ECO_FROZEN_ECO   ?= $(BUILD)/uft_group_eco/6_final.def
+ECO_FROZEN_CASES := $(sort $(wildcard tests/cases/eco_frozen_*.sed))
+
+.PHONY: check-eco-frozen check-eco-frozen-cases
+
+check-eco-frozen:
+	@$(PYTHON) scripts/check_eco_frozen.py $(ECO_FROZEN_BASE) $(ECO_FROZEN_ECO)
+
+# Each case edits a copy of the base, which is then checked against the
+# base. The copies are large, so each is removed once it is judged.
+check-eco-frozen-cases:
+	@test -n "$(ECO_FROZEN_CASES)" || { echo "no tests/cases/eco_frozen_*.sed"; exit 1; }
+	@mkdir -p $(OWN_DIR)/eco_frozen
+	@failed=0; \
+	for case in $(ECO_FROZEN_CASES); do \
+	  name=$$(basename $$case .sed); copy=$(OWN_DIR)/eco_frozen/$$name.def; log=$(OWN_DIR)/eco_frozen/$$name.log; \
+	  expect=$$(sed -n 's/^# expect: *//p' $$case); \
+	  if [ -z "$$expect" ]; then \
+	    echo "$$case: no expect line"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if ! sed -f $$case $(ECO_FROZEN_BASE) > $$copy || cmp -s $(ECO_FROZEN_BASE) $$copy; then \
+	    echo "$$case: the edit fails or changes nothing in $(ECO_FROZEN_BASE)"; failed=$$((failed + 1)); \
+	  elif $(PYTHON) scripts/check_eco_frozen.py $(ECO_FROZEN_BASE) $$copy > $$log 2>&1; then \
+	    echo "$$case: no failure"; tail -n 5 $$log; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$expect" $$log; then \
+	    echo "$$case: fails, but not on '$$expect'"; tail -n 20 $$log; failed=$$((failed + 1)); \
+	  else \
+	    echo "$$case: fails on '$$expect'"; grep -F -- "$$expect" $$log | head -n 3; \
+	  fi; \
+	  rm -f $$copy; \
+	done; \
+	echo "eco frozen cases: $$failed of $(words $(ECO_FROZEN_CASES)) not as expected"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------- cell classes
+
+# Cells of each level by class, placed and routed side by side, and the
+# design's sum with every group copy counted.
+CELL_CLASS_LEVELS ?= uft_group uft_top
+CELL_CLASS_STAGES ?= 3_place 6_final
+CELL_CLASS_CLOCKS ?= clk hclk
+CELL_CLASS_LEFS   := $(foreach flavour,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                     $(OWN_PLATFORM)/lef/fakeram_256x128.lef $(OWN_PLATFORM)/lef/fakeram_256x64.lef
+CELL_CLASS_CASES  := $(sort $(wildcard tests/cases/cell_classes_*.sed))
+
+.PHONY: cell-classes
+
+cell-classes:
+	@$(PYTHON) scripts/cell_classes.py \
+	  $(foreach level,$(CELL_CLASS_LEVELS),--level $(level) \
+	    $(call own_input,$(foreach stage,$(CELL_CLASS_STAGES),$(BUILD)/$(level)/$(stage).def))) \
+	  --lef $(CELL_CLASS_LEFS) --liberty $(OWN_LIBERTY) --clock-port $(CELL_CLASS_CLOCKS)
+
+$(foreach case,$(CELL_CLASS_CASES),$(eval $(call own_case,$(case),$(basename $(notdir $(case))))))
