@@ -37,6 +37,7 @@ PLACED_DEF_uft_top       ?= $(BUILD)/uft_top/3_place.def
 include flow/layout.mk
 include flow/own_checks.mk
 include flow/eco.mk
+include flow/handoff.mk
 include flow/trial.mk
 
 # ---------------------------------------------------------------- stamps

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# layout.mk : layout stages, views and hand-off rules
+# layout.mk : layout stages and views
 # ----------------------------------------------------------------------------
 
 THREADS      ?= 8
@@ -200,31 +200,11 @@ $(BUILD)/uft_top/bumps.toml: flow/bumps.py flow/settings/uft_top.tcl $(BUILD)/uf
 	BUILD_ROOT=$(BUILD) $(PYTHON) flow/bumps.py --settings flow/settings/uft_top.tcl \
 	  --def $(BUILD)/uft_top/6_final.def --output $@ --check signoff/uft_top.toml
 
-# ---------------------------------------------------------------- hand-off
-
-HANDOFF := $(BUILD)/handoff
-
-# $(1) level
-define handoff_level
-HANDOFF_$(1) := $$(foreach kind,6_final.gds 6_final.v 6_final.sdc,$(BUILD)/$(1)/$$(kind)) $(BUILD)/$(1)/$(1).lef \
-                $$(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/$(1)/$(1)_$$(corner).lib $(BUILD)/$(1)/6_final_$$(corner).spef)
-
-$(HANDOFF)/$(1).stamp: $$(HANDOFF_$(1)) layout-force
-	$$(layout_stamp)
-$(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(1).stamp
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $$(HANDOFF_$(1)) $(HANDOFF)/$(1)/
-	cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$(HANDOFF_$(1))) > manifest.txt
-endef
-
-$(eval $(call handoff_level,uft_group))
-$(eval $(call handoff_level,uft_top))
-
 # ---------------------------------------------------------------- targets
 
 .PHONY: floorplan-group place-group cts-group route-group gds-group views-group abstract-group
 .PHONY: floorplan-top place-top cts-top route-top gds-top views-top check-bumps
-.PHONY: handoff handoff-group handoff-top pictures
+.PHONY: pictures
 .PHONY: check-floorplan check-floorplan-group check-floorplan-top check-floorplan-cases
 
 floorplan-group: $(BUILD)/uft_group/2_floorplan.odb
@@ -241,9 +221,6 @@ route-top:       $(BUILD)/uft_top/6_final.odb
 gds-top:         $(BUILD)/uft_top/6_final.gds $(BUILD)/uft_top/reports/6_final.png
 views-top:       $(TOP_VIEWS)
 check-bumps:     $(BUILD)/uft_top/bumps.toml
-handoff-group:   $(HANDOFF)/uft_group/manifest.txt
-handoff-top:     $(HANDOFF)/uft_top/manifest.txt
-handoff:         handoff-group handoff-top
 
 pictures: $(foreach level,uft_group uft_top,$(foreach stage,2_floorplan 3_place 6_final,$(BUILD)/$(level)/reports/$(stage).png))
 
