@@ -10,68 +10,185 @@ Twiner-UFT integration notes
 1 Design
 ========
 
-Each ingress pipeline carries its own copy of Twiner-UFT. The pipeline presents
-one lookup per ``clk`` cycle and receives the result 14 cycles later. The chip's
-learn arbiter broadcasts every learn to all four copies. Software reaches each
-copy through its own AHB-Lite slave on ``hclk``. The ports, registers and
-ordering rules are given in the Twiner-UFT interface, and the port budgets in
-the Twiner-UFT specification, section 11.
+The chip carries four copies of Twiner-UFT, one in each ingress pipeline of
+12 x 25G. Each copy holds the whole forwarding table of its pipeline. It takes
+one lookup per ``clk`` cycle from the pipeline and returns the result 14 cycles
+later. The chip's learn arbiter broadcasts every learn to all four copies, and
+software reaches each copy through its own AHB-Lite slave on ``hclk``. The
+ports, registers, formats and ordering rules are given in the Twiner-UFT
+interface.
 
-2 Source hits and learns
-========================
+The connections of one copy are listed in the following table.
 
-A station that sends into one pipeline only is seen by the source lookups of
-that copy alone. The other three copies would age it out at their third sweep
-visit. The ingress pipeline must therefore send every MAC source lookup that
-hits a dynamic entry (``res_data`` bit 16, static, equal to 0) with bit 17 (the
-hit bit) equal to 0 to the learn arbiter as a learn of the same key and
-destination. The arbiter broadcasts it, and in each copy a learn that finds a
-dynamic entry of the key rewrites it as fresh. A source hit with bit 17 equal
-to 1, or on a static entry, needs no learn. A static entry is never aged and
-keeps the hit bit that software wrote, so without the check of bit 16 a static
-station written with hit 0 would send a learn with every frame. Software should
-write static MAC entries with hit 1.
+====================================  ============================================================
+Ports                                 Connected to
+====================================  ============================================================
+``key_*``, ``res_*``                  the copy's own ingress pipeline
+``lrn_valid``, ``lrn_data``           the learn arbiter, the same learn to all four copies
+``lrn_ready``                         the learn arbiter, one ready from each copy
+AHB-Lite ports, ``irq``               the fabric, one slave and one interrupt for each copy
+``clk``, ``rst_n``                    the core clock and the core reset
+``hclk``, ``ahb_hresetn``             the fabric clock and the fabric reset
+``scan_*``, ``test_mode``             the test controller
+====================================  ============================================================
 
-The first sweep visit after a learn clears the hit bit in every copy, so a
-station is relearned in all four copies before any of them ages it out as
-long as the gap between its frames stays below ``T - L - W``. ``T`` is the
-sweep pass time, ``L`` the time from a source lookup until its learn has been
-written in every copy (the arbiter's latency, the learn path and a learn's
-service bound), and ``W`` the largest wait of a sweep row step (Twiner-UFT
-specification, section 5.3).
+Each pipeline looks up its own copy only. Software must therefore write every
+static, host and exact-match entry, the result table, the repartition map and
+the aging interval into each of the four copies. Learned MAC entries reach all
+four through the learn broadcast.
+
+2 Learns and aging
+==================
+
+2.1 Learn broadcast
+-------------------
 
 A learn is taken at a ``clk`` edge at which ``lrn_valid`` and ``lrn_ready`` are
-both 1. ``lrn_ready`` is 0 during the init and while the learn path is full, so
-the arbiter must hold a learn until it is taken or drop it on its own terms.
+both 1. ``lrn_ready`` is 0 during the init and while the copy's learn path is
+full. The four copies drop their readies independently, so the arbiter must hold
+a learn for each copy until that copy has taken it, or drop it for that copy on
+its own terms. A copy that misses a learn keeps its old entry for the station
+until the next learn.
+
+2.2 Age refresh through the learn arbiter
+-----------------------------------------
+
+A station that sends into one pipeline only is seen by the source lookups of
+that copy alone. That copy refreshes the entry by itself, and the other three
+would age it out (Twiner-UFT design review, DR-1). The ingress pipeline must
+therefore send a learn to the arbiter for every MAC source lookup
+(``key_data`` bit 60 equal to 1) that hits a dynamic entry (``res_data`` bit 16,
+static, equal to 0) whose hit bit (``res_data`` bit 17) is 0. The learn is
+formed as listed in the following table.
+
+==================  ==========================  ============================================
+``lrn_data`` bits   Field                       Taken from
+==================  ==========================  ============================================
+59:0                MAC key (FID and address)   ``key_data`` 59:0 of the source lookup
+75:60               destination                 ``res_data`` 15:0 of its result
+95:76               ignored                     0
+==================  ==========================  ============================================
+
+The arbiter broadcasts the learn, and in each copy a learn that finds a dynamic
+entry of the key rewrites it as fresh. A source hit with bit 17 equal to 1, or
+on a static entry, needs no learn. A static entry is never aged and keeps the
+hit bit that software wrote, so without the check of bit 16 a static station
+written with hit 0 would send a learn with every frame (Twiner-UFT design
+review, DR-19). Software should write static MAC entries with hit 1.
+
+2.3 Two-bit age
+---------------
+
+A dynamic MAC entry carries a two-bit age, its hit and aged bits (Twiner-UFT
+interface, section 4.3). A learn or refresh makes it fresh (hit 1, aged 0). The
+first sweep visit after that clears hit, the second sets aged and the third
+invalidates the entry. An entry therefore leaves at the third sweep visit after
+its last learn or refresh, between two and three pass times later. Static MAC
+entries and every host and exact-match entry are never aged.
+
+Each copy sweeps on its own timer, so the copies visit a row at different times
+but each once in a pass time ``T``. A station stays in every copy as long as the
+gap between its frames stays below ``T - L - W``. ``L`` is the time from a
+source lookup until its learn has been written in every copy (the arbiter's
+latency, the learn path and a learn's service bound), and ``W`` is the largest
+wait of a sweep row step (Twiner-UFT specification, section 5.3). A single age
+bit would not do, because the copy that sees the station keeps hit set for a
+whole pass and sends no learn while another copy ages the entry out
+(Twiner-UFT design review, DR-13).
 
 3 Resets
 ========
 
-3.1 Sequencing
---------------
+3.1 Inputs and sequencing
+-------------------------
 
 The reset inputs are listed in the following table.
 
-=================  =========================  ==============================================
-Reset              Minimum width              Release
-=================  =========================  ==============================================
-``rst_n``          16 ``clk`` cycles and      asynchronous, through the reset synchronizer
-                   4 ``hclk`` cycles
-``ahb_hresetn``    4 ``hclk`` cycles          on an ``hclk`` edge, timed as an AHB input
-=================  =========================  ==============================================
+=================  =========================  ==================================================
+Reset              Minimum width              Assertion and release
+=================  =========================  ==================================================
+``rst_n``          16 ``clk`` cycles and      asserted asynchronously, released through the
+                   4 ``hclk`` cycles          two-stage reset synchronizer
+``ahb_hresetn``    4 ``hclk`` cycles          released on an ``hclk`` edge, timed as an AHB input
+=================  =========================  ==================================================
 
 At power-up both resets must be asserted together, with both clocks running,
 for the widths above. Some synchronizers have no reset and need that time to
-settle. After power-up either reset can be asserted alone at any time. Its
-outcome in each phase of the command handshake is given in the Twiner-UFT
-interface, section 7. Software must treat a command that was outstanding at
-either reset as not done.
+settle. After power-up either reset can be asserted alone at any time, and both
+toggles of the command handshake are cleared while either domain is in reset.
 
-An AHB transfer in the first ``hclk`` cycle after ``ahb_hresetn`` rises
-completes normally. ``ahb_hresetn`` does not disturb the core, so lookups and
-learns go on through a fabric reset.
+3.2 Reset of one domain alone
+-----------------------------
 
-3.2 Init window
+The state that each reset clears or keeps is listed in the following table.
+
+==================================  ==================================  ==============================
+State                               ``rst_n`` alone                     ``ahb_hresetn`` alone
+==================================  ==================================  ==============================
+Lookups                             stop, then the init (section 3.5)   go on
+Learns and refreshes not written    lost                                go on
+Table                               every word invalid after the init   kept
+Result table                        kept                                kept
+Repartition map                     entry ``i`` = ``i`` modulo 4        kept
+Aging interval                      0, so aging stops                   kept
+Counters, ECC alarm                 cleared                             kept
+STATUS bits 3 to 6                  cleared                             kept
+STATUS bit 0 (busy)                 cleared                             cleared
+IRQ_STATUS bit 0, IRQ_ENABLE        kept                                cleared
+ADDRESS, WDATA                      kept                                kept
+==================================  ==================================  ==============================
+
+The outcome for a command in flight depends on the phase of the handshake in
+which the reset is asserted, and is given in the Twiner-UFT interface, section
+7. A command can have run once, partly or not at all, and IRQ_STATUS bit 0 can
+be set by a command that ends across a core reset. Software must treat a
+command that was outstanding at either reset as not done and check what it
+touched. After a core reset software writes AGE_CONFIG and any changed map
+entries again.
+
+3.3 Command handshake
+---------------------
+
+Software writes ADDRESS and WDATA, then COMMAND, and waits until STATUS bit 0
+(busy) is 0, by polling or by the done interrupt. It then reads the outcome
+from STATUS bits 3 to 6. The handshake follows these rules:
+
+* Only one command is outstanding. While busy is 1 a write to COMMAND, ADDRESS
+  or WDATA, or a read of RDATA, gets ERROR and has no effect.
+* While STATUS bit 1 is 1 a COMMAND write or an RDATA read gets ERROR and
+  starts nothing.
+* A command written after a fabric reset can meet a command that is still
+  running in the core. It then waits until that command has ended, and runs
+  once.
+* A table command waits for the group's maintenance engine, so under a lookup
+  in every cycle to that group it stays busy until a free slot comes. The
+  bounds are given in the Twiner-UFT interface, section 9.
+
+3.4 STATUS bits
+---------------
+
+The STATUS bits are listed in the following table. Bits 3 to 6 read 0 while
+busy is 1 or the core is in reset.
+
+=====  ====================  ===================================================================
+Bit    Name                  Rule
+=====  ====================  ===================================================================
+0      busy                  set by a COMMAND write, cleared when the command has completed, by
+                             ``ahb_hresetn``, and from the cycle after bit 1 rises
+1      core in reset         1 from at most 4 ``hclk`` cycles after ``rst_n`` falls until at
+                             most 4 ``hclk`` cycles after the core has left reset
+2      init done             every group has ended its init since the core reset
+3      command error         unknown code, or double at an odd bank
+4      read corrected        a word read by the last TABLE_READ or TABLE_WRITE_IF was corrected
+5      read uncorrectable    a word read by the last TABLE_READ or TABLE_WRITE_IF was
+                             uncorrectable
+6      write refused         the last TABLE_WRITE_IF wrote nothing
+=====  ====================  ===================================================================
+
+Bits 3 and 6 are cleared when the core takes the next command. Bits 4 and 5 are
+kept through other commands. All four are cleared by the core reset.
+
+3.5 Init window
 ---------------
 
 ``key_valid`` is ignored at the first two ``clk`` edges after ``rst_n`` rises,
@@ -81,6 +198,9 @@ miss with ``res_error`` 0, ``lrn_ready`` is 0 and table commands wait. STATUS
 bit 2 shows when the init has ended. The pipeline may send traffic through the
 init, but it must expect misses.
 
+An AHB transfer in the first ``hclk`` cycle after ``ahb_hresetn`` rises
+completes normally.
+
 4 Software
 ==========
 
@@ -89,19 +209,11 @@ init, but it must expect misses.
 
 The result table is not cleared by any reset and must be written with
 RESULT_WRITE before any IPv4, IPv6 or exact-match entry that points into it is
-written. The repartition map returns to entry ``i`` = ``i`` modulo 4 with the
-core reset. The aging interval is set with AGE_CONFIG.
+written. The aging interval is set with AGE_CONFIG. Both are written in every
+copy, and the aging interval again after every core reset.
 
-4.2 Commands
-------------
-
-Software writes ADDRESS and WDATA, then COMMAND, and waits until STATUS.busy is
-0, by polling or by the done interrupt. It then checks STATUS bit 3 (command
-error), after a table read or TABLE_WRITE_IF bits 4 and 5, and after
-TABLE_WRITE_IF bit 6 (write refused). Only one command is outstanding at
-a time. A write to COMMAND, ADDRESS or WDATA while busy gets ERROR. A table
-command waits for the group's maintenance engine, so under a lookup in every
-cycle to that group it stays busy until a free slot comes.
+4.2 Table writes
+----------------
 
 A CPU write by address (TABLE_WRITE) overwrites whatever the slot holds. A
 learn can fill a slot between a software read and the software write that
@@ -132,7 +244,8 @@ Lookups and learns in flight during the change may use either group, and both
 groups hold the entries until step 3, so no lookup misses. Learned MAC entries
 may instead be left to age out in the old group, and the stations are learned
 again in the new one. Host and exact-match entries are never aged, so those
-left in the old group stay there unused until software deletes them.
+left in the old group stay there unused until software deletes them. The map
+is changed in the same way in every copy.
 
 4.4 Interrupts
 --------------
@@ -149,59 +262,223 @@ Bit    Event         Clearing
 
 The ECC alarm is set when the engine reads an uncorrectable word. Software reads
 ``ecc_uncorrectable`` (counter 7) and can locate the word with table reads.
-IRQ_STATUS and IRQ_ENABLE are cleared by ``ahb_hresetn``.
 
-4.5 Aging
----------
+4.5 Aging interval
+------------------
 
 With AGE_CONFIG set to ``N``, a row step is requested every ``N`` cycles, so a
 pass takes at least 256 ``N`` cycles. The largest value, 65,535, gives a pass of
-15.3 ms at 1.1 GHz. A dynamic MAC entry leaves the table at the third sweep
-visit after its last refresh or learn, so it stays between two and three pass
-times. Host and exact-match entries are never aged. For longer aging times software sets the interval to 0 and
+15.3 ms at 1.1 GHz. For longer aging times software sets the interval to 0 and
 starts each pass with SWEEP on its own timer.
 
-5 Scan and test mode
-====================
+5 Timing at the boundary
+========================
 
-In functional use ``scan_en`` and ``test_mode`` are 0. In test,
-``test_mode`` is 1 and ``rst_n`` then reaches the logic directly, so the tester
-controls the reset during capture. ``scan_en`` also enables every clock gate.
-Both clocks shift at 100 MHz. The chains are listed in the following table.
+5.1 Port budgets
+----------------
 
-==============  ===============================================================
-Chain           Contents
-==============  ===============================================================
-``4g+c``        chain ``c`` of group ``g`` (``g`` and ``c`` from 0 to 3)
-16 to 18        top registers on ``clk``
-19              top registers on ``hclk``
-==============  ===============================================================
+An input budget is the delay outside the block up to the pin, and an output
+budget the delay from the pin to the capturing register outside. Both count
+from the mean clock arrival at the block's port registers. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The budgets are
+listed in the following table.
 
-The synchronizer stages and the reset synchronizer are not on any chain.
+==========================================  =====  =========  ==========  =====
+Ports                                       Clock  Input max  Output max  Min
+==========================================  =====  =========  ==========  =====
+``key_*``                                   clk    0.360 ns               0
+``res_*``                                   clk               0.410 ns    0
+``lrn_valid``, ``lrn_data``                 clk    0.455 ns               0
+``lrn_ready``                               clk               0.455 ns    0
+``ahb_*`` (``ahb_hresetn`` too), ``irq``    hclk   1.3 ns     1.3 ns      0
+``scan_in``, ``scan_out``                   (a)    0.3 ns     0.3 ns      0
+Every port in ``shift``                     (b)    3.0 ns     3.0 ns      0
+==========================================  =====  =========  ==========  =====
 
-6 Hand-off
+(a) Chains 0 to 18 on ``clk`` and chain 19 on ``hclk``, in ``func``. The
+scan data to and from the groups is gated by ``scan_en``. (b) Both clocks at
+10 ns.
+
+``rst_n`` reaches only the reset synchronizer. It is bounded to 0.9 ns from
+the pin and has no hold check.
+
+5.2 Clocks
+----------
+
+The top balances its own registers to the groups' insertion delay (Twiner-UFT
+specification, section 9). The figures of the clock trees at the boundary are
+listed in the following table. The top's figures count its own registers only.
+
+=============  =====  ======================================  ============  =====
+Level          Clock  Figure                                  Value         Run
+=============  =====  ======================================  ============  =====
+``uft_group``  clk    clock latency, SS                       343.7 ps      R08
+``uft_group``  clk    clock skew                              56.3 ps       R08
+``uft_group``  clk    port-register skew                      23.5 ps       R08
+``uft_top``    clk    clock skew                              53.1 ps       R10
+``uft_top``    clk    port-register skew                      19.6 ps       R10
+``uft_top``    clk    clock latency at the port registers     not recorded
+``uft_top``    hclk   clock latency and skew                  not recorded
+=============  =====  ======================================  ============  =====
+
+.. figure pending: clock latency of uft_top at the clk port registers, SS and FF, from the final run
+.. figure pending: clock latency and skew of the hclk tree of uft_top, SS and FF, from the final run
+.. figure pending: clock latency of uft_group at FF, from the final run
+
+The ECO leaves the group's clock tree as it is (run R11), so the group's
+figures hold for both revisions.
+
+6 Power
+=======
+
+6.1 Power at the workload
+-------------------------
+
+The block has one supply, ``VDD``, returned on ``VSS``. The power of the
+testbench's workload run, at the typical corner, is listed in the following
+table. The top's figure counts each group with its own run's power, so the
+top's own logic and result SRAMs draw about 30 mW.
+
+============================  ========  ==========  =====
+Level                         Revision  Power       Run
+============================  ========  ==========  =====
+``uft_group``                 base      60.3 mW     R08
+``uft_group``                 ECO       60.3 mW     R11
+``uft_top`` with four groups  base      271.6 mW    R10
+``uft_top`` with four groups  ECO       271.7 mW    R11
+============================  ========  ==========  =====
+
+.. figure pending: current of each rail (VDD, VSS) of each level at the workload and its corner, from the final run's power reports
+
+6.2 IR-drop budget
+------------------
+
+The static drop of each rail is limited to 2.5% of the supply and shared
+between the levels, 2.0% for the top and 0.5% for a group. The drops of the
+two levels add. The shares and the drops are listed in the following table.
+
+==========================  =====  ===================================  =====
+Level                       Share  Drop                                 Run
+==========================  =====  ===================================  =====
+``uft_group``, base         0.5%   0.472%, worst rail                   R08
+``uft_group``, ECO          0.5%   0.472%, worst rail                   R11
+``uft_top``, base           2.0%   1.33% ``VDD``, 1.36% ``VSS``         R10
+``uft_top``, ECO            2.0%   within the share, not recorded       R11
+Sum, base                   2.5%   1.83%                                R08, R10
+==========================  =====  ===================================  =====
+
+.. figure pending: drop of each rail of uft_top with the ECO's groups, from the final run
+
+The top's drop was computed with the chip's bumps as a 16 um pad every 40 um
+for each rail, fed to the M9 straps under each pad. A different bump plan
+needs a new drop run.
+
+7 Scan and test
+===============
+
+In functional use ``scan_en`` and ``test_mode`` are 0. In test, ``test_mode``
+is 1 and ``rst_n`` then reaches the logic directly, so the tester controls the
+reset during capture. Shift is timed with ``test_mode`` at 0, so a tester that
+keeps ``test_mode`` at 1 through shift must hold ``rst_n`` at 1 there.
+``scan_en`` also enables every clock gate. Both clocks shift at 100 MHz.
+
+The top has 20 chains, listed in the following table. Each group has 4 chains
+of its own, which the top's chains 0 to 15 run through.
+
+==============  =====  ========================================================
+Chain           Clock  Contents
+==============  =====  ========================================================
+``4g+c``        clk    chain ``c`` of group ``g`` (``g`` and ``c`` from 0 to 3)
+16 to 18        clk    top registers on ``clk``
+19              hclk   top registers on ``hclk``
+==============  =====  ========================================================
+
+The synchronizer stages and the reset synchronizer are not on any chain. The
+chains are stitched in layout, so only the hand-off netlists carry them and
+the RTL does not. The scan-shift check passed on all 24 chains of the base
+revision, the group's 4 and the top's 20 (run R10). It was not run on the ECO
+revision (run R11).
+
+.. figure pending: length of each scan chain in the final netlists of both revisions
+
+8 Revisions
+===========
+
+8.1 Static-first ECO
+--------------------
+
+The ECO changes only the hit select of ``uft_group``. When a key hits in more
+than one bank or pair of a group and at least one of them is static, the
+lowest-numbered static one is returned. Otherwise the lowest-numbered one is
+returned, as in the base revision. Such copies arise when a CPU write by
+address races a learn of the same key (Twiner-UFT interface, section 8).
+``res_hit``, ``res_error`` and the refresh rule are unchanged. A source hit that
+returns the static copy queues no refresh and, by section 2.2, sends no learn.
+
+The layout change is a script on the routed base group. It adds a mask of 18
+cells in front of the select and 6 clones of gates that also feed the engine or
+the scan chains, and sizes the new paths, with 112 cells added or moved against
+a limit of 300 (run R11). The group's macros, pins, pin order,
+outline, power grid and clock tree stay as they are, and the top's layout does
+not change.
+
+8.2 Choosing the revision
+-------------------------
+
+The ECO awaits the customer's approval, so both revisions ship. They have the
+same ports and pins and the same top, which differs only in the groups merged
+into its GDS. The integrator chooses a revision by taking one folder whole,
+``build/handoff/base`` or ``build/handoff/eco``, with its group views and GDS
+and the top built on them. The folders must not be mixed, because the top's
+GDS and timing reports in each belong to that folder's groups.
+
+The sign-off verdicts of the revisions are listed in the following table.
+
+=============  ===================================  ==================================================
+Level          Base                                 ECO
+=============  ===================================  ==================================================
+``uft_group``  ``SIGNOFF PASS`` (run R08)           ``SIGNOFF OPEN``, equivalence proof undecided
+                                                    (run R11)
+``uft_top``    ``SIGNOFF FAIL``, one DRC marker     ``SIGNOFF FAIL``, the same marker and the
+               of M3 spacing (run R10)              configuration's frozen and goals checks,
+                                                    levels open (run R11)
+=============  ===================================  ==================================================
+
+Timing with the ECO's groups met every mode and corner at the top (setup
++12.1 ps at SS, hold +13.1 ps, run R11). Flat timing and the reset check were
+not run on the ECO revision.
+
+9 Hand-off
 ==========
 
-6.1 Views
+9.1 Views
 ---------
 
-The block is handed over in two revisions, base and ECO, and both ship until the
-ECO is approved. The views are listed in the following table. The top-level
-Makefile builds them from a clean checkout.
+``make handoff`` builds both revisions from a clean checkout, each in a folder
+for each level: ``build/handoff/base/uft_group``, ``build/handoff/base/uft_top``,
+``build/handoff/eco/uft_group`` and ``build/handoff/eco/uft_top``. The views of
+each folder are listed in the following table.
 
-=============================  ==================================================
-View                           Levels
-=============================  ==================================================
-GDS                            ``uft_top`` with the groups merged in
-LEF                            ``uft_group`` and ``uft_top``
-Liberty, slow and fast         ``uft_group`` and ``uft_top``
-Netlist                        ``uft_group`` and ``uft_top``, base and ECO
-SPEF                           ``uft_group`` and ``uft_top``
-SDC, ``func`` and ``shift``    ``uft_group`` and ``uft_top``
-Pin order                      ``uft_top``
-=============================  ==================================================
+==================  ============================  ==========================================
+View                ``uft_group``                 ``uft_top``
+==================  ============================  ==========================================
+GDS                 the group                     the top with its four groups merged in
+Netlist             final netlist                 final netlist, the groups as instances
+SPEF                SS, TT and FF                 SS, TT and FF
+SDC                 ``func`` and ``shift``        ``func`` and ``shift``
+Timing reports      each mode at each corner      each mode at each corner
+LEF                 the group's abstract
+Liberty             SS, TT and FF
+Pin order           the group's                   the top's
+Power report        each rail at the workload     each rail at the workload
+Manifest            checksum of every file, the   checksum of every file, the commit and
+                    commit and the run            the run
+==================  ============================  ==========================================
 
-6.2 Partition abstracts
+The ECO folder also holds ``DIFFERENCES.txt``, which lists what differs from
+the base folder.
+
+9.2 Partition abstracts
 -----------------------
 
 The abstract of ``uft_group`` is its LEF and its Liberty timing views. All its

@@ -60,16 +60,23 @@ Port                  Dir   Clock  Function
 ``scan_out[19:0]``    out          scan chain outputs
 ====================  ====  =====  ======================================================
 
-Scan chain ``4g+c`` (``g`` = 0 to 3, ``c`` = 0 to 3) runs through chain ``c`` of
-group ``g``. Chains 16 to 18 are the top's ``clk`` registers and chain 19 its
-``hclk`` registers. In functional use ``scan_en`` and ``test_mode`` are 0.
+The scan chains are stitched in layout, so the RTL ports carry no chain until
+then. In the RTL ``scan_in[19:16]`` is unused, ``scan_out[19:16]`` is tied to 0
+and every group ties its ``scan_out`` to 0. After stitching, chain ``4g+c``
+(``g`` = 0 to 3, ``c`` = 0 to 3) runs through chain ``c`` of group ``g``, chains
+16 to 18 through the top's ``clk`` registers and chain 19 through its ``hclk``
+registers. ``scan_in[15:0]`` and ``scan_out[15:0]`` are gated by ``scan_en``, so
+while it is 0 the groups see 0 on their scan inputs and ``scan_out[15:0]`` is 0.
+In functional use ``scan_en`` and ``test_mode`` are 0.
 
 1.2 Bank group ``uft_group``
 ----------------------------
 
 ``uft_group`` is hardened once and placed four times. All its pins stand on its
 south edge. ``rst_n`` is the top's synchronized core reset and acts
-synchronously. ``P`` is ``BANKS_PER_GROUP/2``, the number of bank pairs.
+synchronously. The group registers it once before its logic, so a group enters
+and leaves reset one ``clk`` edge after the top. ``P`` is ``BANKS_PER_GROUP/2``,
+the number of bank pairs.
 
 ==============================  ====  ===========================================================
 Port                            Dir   Function
@@ -77,13 +84,14 @@ Port                            Dir   Function
 ``clk``, ``rst_n``              in    core clock, synchronous reset (active low)
 ``scan_en``, ``test_mode``      in    scan controls
 ``scan_in[3:0]``                in    scan chain inputs
-``scan_out[3:0]``               out   scan chain outputs
+``scan_out[3:0]``               out   scan chain outputs, 0 until the chains are stitched in layout
 ``req_valid``                   in    lookup for this group
 ``req_type[1:0]``               in    key type
 ``req_source``                  in    MAC source lookup (queues a refresh, section 4.4)
 ``req_key[143:0]``              in    masked key
 ``req_rows[8P-1:0]``            in    candidate row of pair ``p`` in bits ``8p+7:8p``
-``rsp_valid``                   out   response, 5 cycles after ``req_valid``
+``rsp_valid``                   out   response, at the fifth ``clk`` edge after the edge that
+                                      samples ``req_valid`` (6 cycles from pin to pin)
 ``rsp_hit``                     out   hit
 ``rsp_error``                   out   uncorrectable error in a word of the bucket
 ``rsp_static``                  out   static bit of the hit entry
@@ -341,7 +349,9 @@ Lookups during the init are answered as a miss with ``res_error`` 0 and read no
 bank. ``lrn_ready`` stays 0 and table commands wait until every group has ended
 its init. The result table and the repartition map are not cleared by the init;
 the map returns to its reset value with the core reset, and the result table
-must be written by software before use.
+must be written by software before use. The core reset also clears the counters
+and sets the aging interval to 0, so no group ages until software writes
+AGE_CONFIG.
 
 5 Registers
 ===========
@@ -370,8 +380,9 @@ Offset   Name          Type  Function
 
 Write-only registers read as 0. ``irq`` is 1 when any enabled IRQ_STATUS bit is
 1. STATUS bits 3 and 6 are cleared when the core takes the next command, bits 4
-and 5 are set by each TABLE_READ, TABLE_READ_RAW and TABLE_WRITE_IF and kept
-through other commands, and all four are cleared by the core reset. They read
+and 5 are set by each TABLE_READ and TABLE_WRITE_IF and kept through other
+commands, and all four are cleared by the core reset. A TABLE_READ_RAW ends
+before the engine checks the word, so it sets bits 4 and 5 to 0. They read
 0 while busy is 1 or the core is in reset. ADDRESS and WDATA are the held command words: they have no reset, and a
 command copies them when the core takes it.
 
@@ -400,7 +411,7 @@ Code    Command          Effect
 0x8     MAP_WRITE        WDATA0 bits 1:0 to map entry ADDRESS 5:0
 0x9     AGE_CONFIG       WDATA0 bits 15:0 to the aging interval of every group
 0xA     SWEEP            starts a sweep pass in every group whose sweep is idle
-0xB     COUNTER_READ     counter ADDRESS 3:0 into RDATA0
+0xB     COUNTER_READ     counter ADDRESS 3:0 into RDATA0, 0 for indices 12 to 15
 0xC     COUNTER_CLEAR    clears every counter and the ECC alarm
 0xD     TABLE_WRITE_IF   as TABLE_WRITE, but only if every addressed word is free or holds the key of
                          its new word; STATUS bit 6 set and nothing written otherwise
@@ -416,10 +427,13 @@ the new word is not compared, so a new word with valid 0 and the key deletes
 the entry only if the slot still holds it. STATUS bits 4 and 5 report the words
 that were read.
 
-Any other code, or double with an odd bank, ends at once with STATUS bit 3
-set and no effect. A table command waits for the group's engine (section 4.1).
-A result-table command takes the result table in a cycle in which no lookup
-reads it.
+A command ends at once with STATUS bit 3 set and no effect when its code is not
+in the table, when it is a table command with a bank of 8 to 15, or when it is a
+TABLE_READ, TABLE_WRITE or TABLE_WRITE_IF with double at an odd bank. The raw
+commands ignore double, so a raw command with double at an odd bank acts on
+that one bank without an error. A table command waits for the group's engine
+(section 4.1). A result-table command takes the result table in a cycle in which
+no lookup reads it.
 
 5.3 Counters
 ------------
@@ -445,7 +459,7 @@ Index  Counter             Counts
 =====  ==================  =====================================================
 
 The ECC alarm is set by an uncorrectable word read by the engine and cleared by
-COUNTER_CLEAR.
+COUNTER_CLEAR and by the core reset.
 
 6 Resets
 ========
@@ -480,12 +494,13 @@ STATUS bit 1 reads 1 from at most 4 ``hclk`` cycles after ``rst_n`` falls until
 at most 4 ``hclk`` cycles after the core has left reset. From the cycle after
 bit 1 rises busy is 0, and while bit 1 is 1 a COMMAND write or an RDATA read
 gets ERROR and starts nothing. The table is
-cleared by the init and the map returns to its reset value.
+cleared by the init and the map returns to its reset value. IRQ_STATUS bit 1
+follows the ECC alarm, which the core reset clears (section 5.3).
 
 =====  ===================================================================================
 Phase  Outcome of ``rst_n`` alone
 =====  ===================================================================================
-A, E   No command runs. IRQ_STATUS does not change.
+A, E   No command runs. IRQ_STATUS bit 0 does not change.
 B      The command does not run. Busy clears and IRQ_STATUS bit 0 is not set.
 C      The command stops and never runs again. A result-table write may or may not have
        been done. Busy clears and IRQ_STATUS bit 0 is not set.

@@ -53,8 +53,12 @@ instance.
 ``rst_n`` is asserted asynchronously and released through the reset
 synchronizer ``u_reset_sync``. ``ahb_hresetn`` is released on an ``hclk`` edge,
 as AMBA requires, so it is timed as an AHB input and used without a
-synchronizer. Every register has a synchronous reset, so no scan flop has an
-asynchronous reset pin.
+synchronizer. The two stages of ``u_reset_sync`` are the only flops with an
+asynchronous reset, and they stay off the scan chains. Every other reset is
+synchronous, so no scan flop has an asynchronous reset pin. Most data
+registers (keys, tags, payloads, the held command words and the read data) have
+no reset, and neither do the status synchronizers of the handshake (section
+6.2).
 
 2.2 Units
 ---------
@@ -93,10 +97,23 @@ pairs are ``g_pair[p].u_pair`` and each pair holds ``u_bank_even`` (bank
 ``u_group0`` to ``u_group3`` and the result banks are
 ``u_result.g_bank[i].u_bank``. Synchronizer instances are named ``u_sync_*``.
 
-The only clock-domain crossings are the request and acknowledge toggles of the
-command handshake, the held command and data words, the core-reset status and
-the fabric reset. All core-side configuration lives in the ``clk`` domain and
-is written through the handshake.
+The clock-domain crossings are listed in the following table. All core-side
+configuration lives in the ``clk`` domain and is written through the handshake.
+
+============================================  ===========  ==============================================
+Signal                                        Direction    Crossing
+============================================  ===========  ==============================================
+Request toggle                                hclk to clk  synchronizer and two more stages
+Acknowledge toggle                            clk to hclk  synchronizer and two more stages
+Registered fabric reset                       hclk to clk  synchronizer without reset
+Core-reset status                             clk to hclk  synchronizer without reset
+Init done, ECC alarm                          clk to hclk  synchronizer
+Held command, address and write-data words    hclk to clk  held still until the synchronized request
+                                                           loads them
+Read data, STATUS bits 3 to 6                 clk to hclk  held still from before the acknowledge until
+                                                           the next command, read only while busy is 0
+                                                           and the core is out of reset
+============================================  ===========  ==============================================
 
 3 Table organization
 ====================
@@ -277,9 +294,10 @@ change while busy is 1, because writes to them get ERROR.
 Both ends of the handshake are reset while either domain is in reset. The rules
 are listed here, and the handshake model checks them:
 
-* The fabric side clears its request and its busy flag while ``ahb_hresetn`` is
-  low or while the synchronized core-reset status is 1. COMMAND writes and RDATA
-  reads get ERROR while the core is in reset.
+* The fabric side clears its busy flag while ``ahb_hresetn`` is low, and its
+  request while the registered fabric reset is low, which is one ``hclk`` edge
+  later. Both are also cleared while the synchronized core-reset status is 1.
+  COMMAND writes and RDATA reads get ERROR while the core is in reset.
 * The core side clears its acknowledge and its copy of the last request while
   ``rst_n`` is low or while the synchronized ``ahb_hresetn`` is low, and it takes
   no command in that time. A command that is already running when the fabric
@@ -290,12 +308,13 @@ are listed here, and the handshake model checks them:
   other domain does.
 
 A toggle that a reset clears must never take effect in the other domain before
-the status of that reset. The two may be launched at the same time, because
-``rst_n`` asserts the core reset status at once and clears the acknowledge at the
-next ``clk`` edge, and the registered fabric reset and the cleared request leave
-on the same ``hclk`` edge. Each crossing may take up to 0.9 ns, so the toggle can
-be captured one edge before the status, and a first stage that resolves late
-costs the status one edge more. Each toggle therefore passes two register
+the status of that reset. ``rst_n`` asserts the core reset status at once and
+clears the acknowledge at the next ``clk`` edge, so the two may be launched at
+the same time. The cleared request leaves one ``hclk`` edge after the registered
+fabric reset, so it trails that reset by at least 1.6 ns whatever the skew of
+the two crossings. Each crossing may take up to 0.9 ns, so a toggle can be
+captured one edge before its status, and a first stage that resolves late costs
+the status one edge more. Each toggle therefore passes two register
 stages more than the status that it must follow, four stages against two, and
 a toggle change is acted on only in a cycle in which the synchronized status
 shows the other domain out of reset. A toggle that arrives in the same cycle as
@@ -605,6 +624,11 @@ Top             3       clk     ``scan_in[18:16]``, ``scan_out[18:16]``
 Top             1       hclk    ``scan_in[19]``, ``scan_out[19]``
 ==============  ======  ======  ======================================
 
+The chains are stitched in layout, so the RTL carries none (Twiner-UFT
+interface, section 1.1). The top gates the group chain ports with ``scan_en``
+because those wires cross the die. In ``func`` they then hold a constant and
+leave no path to time against the functional budget of the scan ports.
+
 ``test_mode`` passes ``rst_n`` straight to the logic so that capture can
 control it. The reset synchronizer stays off the chains.
 
@@ -685,8 +709,11 @@ cells per group, and the macros, pins, power grid and clock tree stay as they
 are.
 
 Both revisions ship. The base revision's RTL, scripts and databases stay as
-they are, so make rebuilds them unchanged. The ECO's RTL change is the patch
-``eco/uft_hit_select.patch``, and its test changes are patches beside it. make
+they are, so make rebuilds them unchanged. Synthesis builds the SEC-DED decode
+and encode units (``uft_ecc_decode`` and ``uft_ecc_encode``) each by itself
+with its ports kept, so a revision that changes only another unit rebuilds them
+gate for gate. The ECO's RTL change is the patch ``eco/uft_hit_select.patch``,
+and its test changes are patches beside it. make
 applies them to a copy of the tree, from which the ECO's own sign-off
 configurations (``signoff/uft_group_eco.toml`` and ``signoff/uft_top_eco.toml``)
 take their RTL and testbench.
