@@ -7,9 +7,6 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_dir reports.tcl]
 
-set ::hold_options {}
-run_hook route
-
 # ---------------------------------------------------------------- global route
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
 foreach {layers adjustment} $ROUTE_ADJUSTMENTS {
@@ -24,11 +21,10 @@ stage_reports 5_1_global $corners
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN {*}$::hold_options
+repair_timing -hold -hold_margin $HOLD_MARGIN
 source [file join $flow_dir port_buffers.tcl]
-repair_limits
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN {*}$::hold_options
+repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion.rpt {*}$congestion
