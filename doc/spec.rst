@@ -578,6 +578,32 @@ Aspect ratio                                2.62
 The key broadcast and the returns run east and west in the strip only, because
 the groups own M1 to M6 and M8 and M9 carry power.
 
+The aspect of 2.62 falls short of the requirements' rectangle about three
+times as wide as it is tall, and stands as an open item. The strip is set by
+the upright result banks, which are 42 um tall and block M1 to M4 under the
+groups' pin rows. Three floorplans with a strip of 44 or 50 um were judged at
+global route (run R14), and are listed in the following table.
+
+======================================  ======  =========================================
+Floorplan                               Aspect  Outcome
+======================================  ======  =========================================
+Banks in a 50 um west column            2.96    setup -418 ps, banks clocked 630 ps ahead
+                                                of the merge registers that drive them
+Banks turned on their side, 50 um       2.86    routed globally at -4.3 ps, no access
+                                                point for any bank pin
+Turned banks, 44 um strip               2.98    setup -118 ps on the key broadcast
+======================================  ======  =========================================
+
+Both 50 um trials routed globally without overflow, so the strip's wires
+fit in 50 um once the banks block less of it. The kit's SRAM view can be
+used upright only, because its M4 pins lie under its own M4 obstruction on
+any horizontal edge.
+
+The grid's via stacks on each group's edge rails reach up to 23 nm past the
+group's outline, which the group's abstract does not show. The top's
+floorplan makes them obstructions at every group (run R13), so that the top's
+wires keep their spacing to them.
+
 8.3 Pins
 --------
 
