@@ -36,12 +36,21 @@ def read_settings(paths):
     """Settings of one or more files; a later file overrides an earlier one."""
     values = {}
     for path in as_list(paths):
-        with open(path) as handle:
-            for line in handle:
-                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-                if match:
-                    values[match.group(1)] = parse_value(match.group(2), values)
+        read_file(path, values)
     return values
+
+
+def read_file(path, values):
+    """A file's settings into values, after those of the files it sources."""
+    with open(path) as handle:
+        for line in handle:
+            source = re.match(r"\s*source\s+(\S+)\s*$", line)
+            if source:
+                read_file(source.group(1), values)
+                continue
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                values[match.group(1)] = parse_value(match.group(2), values)
 
 
 def as_list(value):

@@ -2,127 +2,17 @@
 # uft_top_turned_wide_west.tcl : trial, turned banks and a wider west column
 # ----------------------------------------------------------------------------
 
-# ---------------------------------------------------------------- design
-set DESIGN_NAME          uft_top
-set PLATFORM_DIR         $::env(FLOW_HOME)/platforms/asap7
-set VT_FLAVOURS          {R L SL}
-set MACRO_LEFS           "$PLATFORM_DIR/lef/fakeram_256x64.lef"
-set MACRO_LIBS           "$PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib"
-set BLOCK_LEFS           "$::env(BUILD_ROOT)/uft_group/uft_group.lef"
-set BLOCK_LIBS           "$::env(BUILD_ROOT)/uft_group/uft_group_@CORNER@.lib"
+# The top's settings, with the floorplan of the trial in place of its own.
+source flow/settings/uft_top.tcl
 
-# ---------------------------------------------------------------- floorplan
-set FLOORPLAN_STYLE      groups
-set GROUP_MASTER         uft_group
-set GROUP_COUNT          4
-set GROUP_CHANNEL_UM     10.0
+# The trials ran before the groups' edge metal became obstructions (R13).
+unset BLOCK_EDGES
+
 set WEST_COLUMN_UM       37.0
-# The result banks block M1 to M4 for 42 um of the strip height. At 50 um
-# the wires into the groups' south pins above them overflowed global
-# routing fourfold, and at 58 um they fit on the placement. Behind the
-# routed groups' views, the clock tree and the repairs, 58 um left 20,140
-# tracks over 115% and 76,000 markers at the first detailed-route pass.
 set SOUTH_STRIP_UM       44.0
-set EAST_MARGIN_UM       0.0
-set NORTH_MARGIN_UM      0.0
-set RESULT_MASTER        fakeram_256x64
 set RESULT_PLACE         row
 set RESULT_ROW_ORIENT    R270
-set RESULT_BANKS         4
-set RESULT_CENTRE        0.56
-set RESULT_CHANNEL_UM    12.0
 set RESULT_GAP_UM        3.0
 set RESULT_LIFT_UM       1.0
-set MACRO_HALO_UM        1.0
-set MACRO_EVEN_ORIENT    MY
-set MACRO_ODD_ORIENT     R0
-set TAP_DISTANCE_UM      25
-set TAP_ROW_MIN_UM       14.0
-
-# ---------------------------------------------------------------- pins
-set PIN_PLAN             {south key_ res_ lrn_ west clk rst_n hclk ahb_ irq scan_en test_mode scan_in scan_out}
-set PIN_CENTRES          {key_ 0.42 res_ 0.56 lrn_ 0.80}
-set PIN_LAYERS_V         {M5 M3}
-set PIN_LAYERS_H         {M4 M6}
-set PIN_PITCH_UM         0.432
-set PIN_CORNER_UM        2.0
-
-# ---------------------------------------------------------------- grid
-set MIN_ROUTING_LAYER    M2
-set MAX_ROUTING_LAYER    M7
-set SUPPLY_PIN_LAYER     M9
-set GRID_RAILS           {M1 M2}
-# M8 runs in narrow straps every 5.4 um, so that the strip's M5 straps and the
-# groups' M7 straps reach the mesh within 2.7 um, and so that the M6 landing
-# of each M5-to-M8 stack stays under the 640 nm height that M6 allows. The via
-# arrays keep their cuts 80 nm apart for the 45 nm cut spacing of the deck.
-set GRID_STRAPS          {M5 0.120 5.4 0.300  M7 0.544 10.8 2.0  M8 0.600 5.4 1.0  M9 1.600 40.0 10.0}
-set GRID_CONNECTS        {M1 M2 -  M2 M5 -  M5 M8 {-cut_pitch {0.08 0.08}}  M7 M8 {-cut_pitch {0.08 0.08}}
-                          M8 M9 {-cut_pitch 0.114}}
 set GRID_MACROS          {uft_group M6 M7 {-cut_pitch {0.08 0.08}}  fakeram_256x64 M4 M6 -  fakeram_256x64 M6 M7 {-cut_pitch {0.34 0.08}}}
 set GRID_MACRO_STRAPS    {fakeram_256x64 M6 0.288 5.4 1.0}
-set EXTRA_LAYER_RC       {M8 8.4e-3 M9 8.9e-3}
-
-# ---------------------------------------------------------------- scan
-set SCAN_CHAINS          {clk 3 hclk 1}
-set SCAN_FIRST_PORT      16
-set SYNC_PATTERNS        {u_sync_ u_reset_sync}
-set SCAN_BAND_UM         5.4
-
-# ---------------------------------------------------------------- placement
-set PLACE_DENSITY        0.35
-set SCAN_ENABLE_FANOUT   24
-set SCAN_ENABLE_BUFFER   BUFx4_ASAP7_75t_R
-set SPARE_NEAR           {}
-set SPARE_TIE            TIELOx1_ASAP7_75t_R
-set SPARE_CELLS          {}
-
-# ---------------------------------------------------------------- clock tree
-# The tree balances the groups' clock pins to their own insertion delay,
-# which the groups' timing views carry.
-set REPAIR_CORNERS       {SS TT FF}
-set SPEF_CORNERS         {SS TT FF}
-set CTS_WIRE_LAYER       M5
-set CTS_BUFFERS          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_R
-set CTS_CLUSTER_SIZE     24
-set CTS_CLUSTER_DIAMETER 40
-# Clock nets keep to plain width and spacing, because the south strip is the
-# only room for horizontal wires and its tracks are all needed.
-set CTS_NDR              none
-set SRAM_MASTERS         fakeram_256x64
-set SRAM_CLOCK_PIN       clk
-set SRAM_CLOCK_LEAD      10
-set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_R
-set SRAM_BUFFER_PS       20
-set SRAM_TAP_PS_PER_UM   0.2
-set SRAM_TAP_TRIES       10
-
-# ---------------------------------------------------------------- repair
-set SETUP_MARGIN         10
-set HOLD_MARGIN          15
-set SLEW_MARGIN          10
-set CAP_MARGIN           10
-set CASE_HOLDS           {scan_en 0 test_mode 0}
-set PORT_BUFFER          BUFx4f_ASAP7_75t_SL
-set PORT_BUFFER_SKIP     {clk hclk scan_en test_mode}
-
-# ---------------------------------------------------------------- routing
-set CLOCK_LAYERS         M4-M7
-# With a quarter of each layer held back, 15,500 gcell edges of the strip
-# overflowed. Without it 155 did, all on one detour, so the global route
-# is allowed to end congested and the detailed router is left to close it.
-set ROUTE_ADJUSTMENTS    {M2-M7 0.0}
-set ROUTE_OVERFLOW       1
-set ROUTE_END_ITERATION  24
-set FILL_CELLS           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
-
-# ---------------------------------------------------------------- bumps
-# Each rail has a bump every 40 um, modelled as the points of its own M9
-# straps under a 16 um pad.
-set BUMP_PITCH_UM        40.0
-set BUMP_PAD_UM          16.0
-set BUMP_POINT_STEP_UM   4.0
-
-# ---------------------------------------------------------------- pictures
-set PICTURE_WIDTH        4000
