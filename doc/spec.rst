@@ -539,6 +539,9 @@ Outline, 160.92 x 194.40 um                    31,283 um2
 Utilization of the routed group (run R04)      48.8%
 =============================================  ==============
 
+The routed group of the closing run holds 27,446 cells at 49.4% utilization,
+in both revisions within the outline (run R16).
+
 A group holds two rows of two pairs. In each pair one bank is placed MY and the
 other R0, so both pin edges face a shared channel of 35 um. A pair is therefore
 16.72 + 35 + 16.72 = 68.44 um wide, and two pairs with a spine of 24 um between
