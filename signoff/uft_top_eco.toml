@@ -15,15 +15,9 @@ gds   = "build/uft_top_eco/6_final.gds"
 
 # ---------------------------------------------------------------- ECO
 
-[frozen]
-start  = "build/uft_top/6_final.def"
-keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the inside of the groups, so nothing of the top's own layout may differ"
-
-[[goal]]
-figure = "eco_cells_changed"
-value  = "cells_added + cells_moved + cells_resized + cells_removed"
-max    = 0
+# No [frozen] table: the ECO top's layout is the base top's DEF, copied by
+# make, and the command refuses to compare a layout with itself. The ECO
+# group's own configuration holds the ECO's frozen table and its targets.
 
 # ---------------------------------------------------------------- power
 
