@@ -309,24 +309,21 @@ The top balances its own registers to the groups' insertion delay (Twiner-UFT
 specification, section 9). The figures of the clock trees at the boundary are
 listed in the following table. The top's figures count its own registers only.
 
-=============  =====  ======================================  ============  =====
-Level          Clock  Figure                                  Value         Run
-=============  =====  ======================================  ============  =====
-``uft_group``  clk    clock latency, SS                       343.7 ps      R08
-``uft_group``  clk    clock skew                              56.3 ps       R08
-``uft_group``  clk    port-register skew                      23.5 ps       R08
-``uft_top``    clk    clock skew                              53.1 ps       R10
-``uft_top``    clk    port-register skew                      19.6 ps       R10
-``uft_top``    clk    clock latency at the port registers     not recorded
-``uft_top``    hclk   clock latency and skew                  not recorded
-=============  =====  ======================================  ============  =====
+=============  =====  ======================================  ====================  =====
+Level          Clock  Figure                                  Value                 Run
+=============  =====  ======================================  ====================  =====
+``uft_group``  clk    clock latency, SS and FF                334.3 ps, 176.9 ps    R16
+``uft_group``  clk    clock skew                              57.2 ps               R16
+``uft_group``  clk    port-register skew                      21.2 ps               R16
+``uft_top``    clk    clock latency, SS and FF                865.6 ps, 471.2 ps    R16
+``uft_top``    hclk   clock latency, SS and FF                313.5 ps, 177.0 ps    R16
+``uft_top``    both   clock skew                              53.0 ps               R16
+``uft_top``    clk    port-register skew                      23.6 ps               R16
+=============  =====  ======================================  ====================  =====
 
-.. figure pending: clock latency of uft_top at the clk port registers, SS and FF, from the final run
-.. figure pending: clock latency and skew of the hclk tree of uft_top, SS and FF, from the final run
-.. figure pending: clock latency of uft_group at FF, from the final run
-
-The ECO leaves the group's clock tree as it is (run R11), so the group's
-figures hold for both revisions.
+The top's ``clk`` latency includes the groups' own insertion delay, to which
+it is balanced. The ECO leaves the group's clock tree as it is, and the ECO
+group's figures differ from the base's by under 0.5 ps (run R16).
 
 6 Power
 =======
@@ -335,20 +332,19 @@ figures hold for both revisions.
 -------------------------
 
 The block has one supply, ``VDD``, returned on ``VSS``. The power of the
-testbench's workload run, at the typical corner, is listed in the following
-table. The top's figure counts each group with its own run's power, so the
-top's own logic and result SRAMs draw about 30 mW.
+testbench's workload run at the typical corner (0.7 V), and the current that
+each rail carries, are listed in the following table. The top's figure counts
+each group with its own run's power, so the top's own logic and result SRAMs
+draw about 30 mW.
 
-============================  ========  ==========  =====
-Level                         Revision  Power       Run
-============================  ========  ==========  =====
-``uft_group``                 base      60.3 mW     R08
-``uft_group``                 ECO       60.3 mW     R11
-``uft_top`` with four groups  base      271.6 mW    R10
-``uft_top`` with four groups  ECO       271.7 mW    R11
-============================  ========  ==========  =====
-
-.. figure pending: current of each rail (VDD, VSS) of each level at the workload and its corner, from the final run's power reports
+============================  ========  ==========  ======================  =====
+Level                         Revision  Power       Current, VDD and VSS    Run
+============================  ========  ==========  ======================  =====
+``uft_group``                 base      60.2 mW     86 mA                   R16
+``uft_group``                 ECO       60.2 mW     86 mA                   R16
+``uft_top`` with four groups  base      271.2 mW    387 mA                  R16
+``uft_top`` with four groups  ECO       271.2 mW    387 mA                  R16
+============================  ========  ==========  ======================  =====
 
 6.2 IR-drop budget
 ------------------
@@ -357,17 +353,15 @@ The static drop of each rail is limited to 2.5% of the supply and shared
 between the levels, 2.0% for the top and 0.5% for a group. The drops of the
 two levels add. The shares and the drops are listed in the following table.
 
-==========================  =====  ===================================  =====
-Level                       Share  Drop                                 Run
-==========================  =====  ===================================  =====
-``uft_group``, base         0.5%   0.472%, worst rail                   R08
-``uft_group``, ECO          0.5%   0.472%, worst rail                   R11
-``uft_top``, base           2.0%   1.33% ``VDD``, 1.36% ``VSS``         R10
-``uft_top``, ECO            2.0%   within the share, not recorded       R11
-Sum, base                   2.5%   1.83%                                R08, R10
-==========================  =====  ===================================  =====
-
-.. figure pending: drop of each rail of uft_top with the ECO's groups, from the final run
+==========================  =====  ====================================  =====
+Level                       Share  Drop, ``VDD`` and ``VSS``             Run
+==========================  =====  ====================================  =====
+``uft_group``, base         0.5%   0.472%, 0.345%                        R16
+``uft_group``, ECO          0.5%   0.472%, 0.345%                        R16
+``uft_top``, base           2.0%   1.329%, 1.355%                        R16
+``uft_top``, ECO            2.0%   1.329%, 1.355%                        R16
+Sum, base                   2.5%   1.80% ``VDD``, 1.70% ``VSS``          R16
+==========================  =====  ====================================  =====
 
 The top's drop was computed with the chip's bumps as a 16 um pad every 40 um
 for each rail, fed to the M9 straps under each pad. A different bump plan
@@ -395,11 +389,11 @@ Chain           Clock  Contents
 
 The synchronizer stages and the reset synchronizer are not on any chain. The
 chains are stitched in layout, so only the hand-off netlists carry them and
-the RTL does not. The scan-shift check passed on all 24 chains of the base
-revision, the group's 4 and the top's 20 (run R10). It was not run on the ECO
-revision (run R11).
-
-.. figure pending: length of each scan chain in the final netlists of both revisions
+the RTL does not. Each group's chains hold 1,222, 1,222, 1,222 and 1,223
+registers, so the top's chains 0 to 15 hold the same, and its own chains 16
+to 19 hold 1,105, 1,105, 1,106 and 327. The ECO keeps the group's chains as
+they are. The scan-shift check passed on all 24 chains of both revisions, the
+group's 4 and the top's 20 (run R16).
 
 8 Revisions
 ===========
@@ -416,11 +410,12 @@ address races a learn of the same key (Twiner-UFT interface, section 8).
 returns the static copy queues no refresh and, by section 2.2, sends no learn.
 
 The layout change is a script on the routed base group. It adds a mask of 18
-cells in front of the select and 6 clones of gates that also feed the engine or
-the scan chains, and sizes the new paths, with 112 cells added or moved against
-a limit of 300 (run R11). The group's macros, pins, pin order,
-outline, power grid and clock tree stay as they are, and the top's layout does
-not change.
+cells in front of the select and 11 clones of gates that also feed the engine or
+the scan chains, and sizes the new paths: 81 cells added and 14 moved, 95
+against a limit of 300, with 99 resized and 11 removed (run R16). The group's
+macros, pins, pin order, outline, power grid and clock tree stay as they are,
+and the top's layout does not change. The routed ECO group is proven equal to
+the patched RTL, by the sign-off command and by the project's own proof.
 
 8.2 Choosing the revision
 -------------------------
@@ -434,19 +429,18 @@ GDS and timing reports in each belong to that folder's groups.
 
 The sign-off verdicts of the revisions are listed in the following table.
 
-=============  ===================================  ==================================================
-Level          Base                                 ECO
-=============  ===================================  ==================================================
-``uft_group``  ``SIGNOFF PASS`` (run R08)           ``SIGNOFF OPEN``, equivalence proof undecided
-                                                    (run R11)
-``uft_top``    ``SIGNOFF FAIL``, one DRC marker     ``SIGNOFF FAIL``, the same marker and the
-               of M3 spacing (run R10)              configuration's frozen and goals checks,
-                                                    levels open (run R11)
-=============  ===================================  ==================================================
+=============  =====================================  =====================================
+Level          Base                                   ECO
+=============  =====================================  =====================================
+``uft_group``  ``SIGNOFF PASS``, setup +21.0 ps,      ``SIGNOFF PASS``, setup +20.8 ps,
+               hold +13.8 ps (run R16)                hold +13.8 ps (run R16)
+``uft_top``    ``SIGNOFF PASS``, setup +66.2 ps,      every check passed but ``frozen``
+               hold +13.5 ps (run R16)                and ``goals`` of its configuration;
+                                                      setup +65.9 ps, hold +13.5 ps (R16)
+=============  =====================================  =====================================
 
-Timing with the ECO's groups met every mode and corner at the top (setup
-+12.1 ps at SS, hold +13.1 ps, run R11). Flat timing and the reset check were
-not run on the ECO revision.
+Flat timing across both levels, scan shift, the reset check and the targets
+pass in both revisions (run R16).
 
 9 Hand-off
 ==========
@@ -466,7 +460,7 @@ GDS                 the group                     the top with its four groups m
 Netlist             final netlist                 final netlist, the groups as instances
 SPEF                SS, TT and FF                 SS, TT and FF
 SDC                 ``func`` and ``shift``        ``func`` and ``shift``
-Timing reports      each mode at each corner      each mode at each corner
+Timing reports      each mode at SS and FF        each mode at SS and FF
 LEF                 the group's abstract
 Liberty             SS, TT and FF
 Pin order           the group's                   the top's
@@ -486,3 +480,10 @@ pins stand on its south edge, it uses M1 to M6, and its supply pins are its M6
 straps. The top places it four times and runs its own buses in the south strip
 rather than over the groups. The SRAM timing in every view comes from a
 typical-only Liberty and is an estimate.
+
+The via stacks of the group's grid on its south and north edge rails reach up
+to 23 nm past its outline, which the LEF does not show. The top's floorplan
+makes them obstructions at every group, from the boxes that
+``flow/block_edges.py`` reads out of the group's GDS
+(``build/uft_group/uft_group_edges.tcl``). A parent that places the group must
+keep its wires as far from them.

@@ -12,24 +12,35 @@ listed in the following table. Setup figures are at SS, hold at FF, both in
 ps; stages before the clock tree use ideal clocks and estimated wires.
 Overflow is the global router's, and DRC counts the router's violations.
 
-=====  =============  ======================  ========  =======  =======  ========  =====  ===========
-Run    Level          Stage reached           WNS       TNS      Hold     Overflow  DRC    Area (um2)
-=====  =============  ======================  ========  =======  =======  ========  =====  ===========
-R01    both           synthesis               (a)       (a)      (a)      (a)       (a)    13,832 (b)
-R02    ``uft_group``  detailed placement      -52.6     -1,888   -6.9     0         (a)    14,898
-R02    ``uft_top``    detailed placement      -433.6    -7,574   -6.9     (c)       (a)    130,758
-R03    ``uft_group``  detailed placement      +33.7     0        -9.2     0         (a)    14,784
-R03    ``uft_top``    detailed placement      +21.2     0        -6.5     (c)       (a)    130,758
-R04    ``uft_group``  routed, sign-off        +50.1     0        +10.8    0         0      15,276
-R05    ``uft_group``  routed, SIGNOFF PASS    +50.1     0        +10.8    0         0      15,273
-R06    ``uft_top``    routed                  -100.6    -100.6   +13.4    33 (d)    0      131,608
-R07    ``uft_top``    sign-off, no verdict    -103.9    -103.9   +13.2    (a)       (a)    131,608
-R08    ``uft_group``  routed, SIGNOFF PASS    +15.0     0        +13.1    0         0      15,239
-R09    ``uft_top``    routed, sign-off fail   +19.4     0        +13.1    0         0      131,329
-R10    ``uft_top``    routed, sign-off fail   +12.1     0        +13.1    0         0      131,420
-R11    ECO group      routed, SIGNOFF OPEN    +16.7     0        +13.1    0         0      15,246
-R11    ECO top        sign-off fail           +12.1     0        +13.1    0         0      131,420
-=====  =============  ======================  ========  =======  =======  ========  =====  ===========
+===  =============  =====================  ======  ========  =====  ========  ======  ===========
+Run  Level          Stage reached          WNS     TNS       Hold   Overflow  DRC     Area (um2)
+===  =============  =====================  ======  ========  =====  ========  ======  ===========
+R01  both           synthesis              (a)     (a)       (a)    (a)       (a)     13,832 (b)
+R02  ``uft_group``  detailed placement     -52.6   -1,888    -6.9   0         (a)     14,898
+R02  ``uft_top``    detailed placement     -433.6  -7,574    -6.9   (c)       (a)     130,758
+R03  ``uft_group``  detailed placement     +33.7   0         -9.2   0         (a)     14,784
+R03  ``uft_top``    detailed placement     +21.2   0         -6.5   (c)       (a)     130,758
+R04  ``uft_group``  routed, sign-off       +50.1   0         +10.8  0         0       15,276
+R05  ``uft_group``  routed, SIGNOFF PASS   +50.1   0         +10.8  0         0       15,273
+R06  ``uft_top``    routed                 -100.6  -100.6    +13.4  33 (d)    0       131,608
+R07  ``uft_top``    sign-off, no verdict   -103.9  -103.9    +13.2  (a)       (a)     131,608
+R08  ``uft_group``  routed, SIGNOFF PASS   +15.0   0         +13.1  0         0       15,239
+R09  ``uft_top``    routed, sign-off fail  +19.4   0         +13.1  0         0       131,329
+R10  ``uft_top``    routed, sign-off fail  +12.1   0         +13.1  0         0       131,420
+R11  ECO group      routed, SIGNOFF OPEN   +16.7   0         +13.1  0         0       15,246
+R11  ECO top        sign-off fail          +12.1   0         +13.1  0         0       131,420
+R12  ``uft_group``  routed, flow (e)       +37.6   0         +13.8  0         0       15,327
+R12  ECO group      routed, flow (e)       +37.6   0         +13.8  0         0       15,333
+R13  ``uft_top``    routed, flow (e)       +51.5   0         +13.0  0         0       (a)
+R14  trial, west    global route (f)       -418.2  -112,416  +11.0  0         (a)     177,167 (g)
+R14  trial, turned  global route (f)       -4.3    -5.4      +15.0  0         (h)     171,036 (g)
+R14  trial, 44 um   global route (f)       -117.8  -8,897    +15.0  0         (a)     169,578 (g)
+R15  both           repair trial           (i)     (i)       (i)    44,723    62,978  (a)
+R16  ``uft_group``  SIGNOFF PASS           +21.0   0         +13.8  0         0       15,327
+R16  ECO group      SIGNOFF PASS           +20.8   0         +13.8  0         0       15,333
+R16  ``uft_top``    SIGNOFF PASS           +66.2   0         +13.5  0         0       131,377 (j)
+R16  ECO top        sign-off fail (k)      +65.9   0         +13.5  0         0       131,377 (j)
+===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
 levels together. (b) The group's cell and macro area; the
@@ -39,4 +50,13 @@ route left 7% of the die above capacity near the south strip, up to 151%.
 router closed them. From R08 on, setup and hold are the sign-off command's,
 and the area is its cell and macro area. R09 failed on its grid (17,801 DRC
 markers of the deck, 5.61% of drop), R10 on one DRC marker of the deck, and
-R11 is open on one undecided proof (each record gives the lines).
+R11 is open on one undecided proof (each record gives the lines). (e) The
+flow's own figures after routing, before the closing run measured the same
+databases. (f) After the route stage's repair on global routes; overflow is
+at the end of global routing. (g) Die area. (h) 556 bank pins without an
+access point at detailed routing. (i) The top's incremental global route
+after repair left 44,723 tracks of overflow and the router 62,978
+violations; the group routed at +39.5 ps and +10.6 ps. R16 is the closing
+run, with the sign-off command's figures. (j) The top's cell and macro area
+with the groups as macros, as in R10. (k) Only frozen and goals failed, from
+the configuration; the mended configuration's run is in R16.
