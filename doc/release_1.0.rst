@@ -13,9 +13,8 @@ static-first ECO, whose hit select prefers a static entry. The ECO awaits the
 customer's approval, so both revisions ship, with the same ports, pins and top
 layout.
 
-The group of both revisions and the base top pass the sign-off command, the
-ECO top met every check but two that its configuration caused, and every own
-check passes. The design is not signed off: the die's aspect of 2.62 falls
+Every level of both revisions passes the sign-off command, the ECO top
+after a change of its configuration, and every own check passes. The design is not signed off: the die's aspect of 2.62 falls
 short of the requirements' rectangle about three times as wide as it is tall,
 and stands open in ``signoff/pending``.
 
@@ -45,7 +44,7 @@ Level              Commit       Verdict
 ``uft_top``        ``2c6bf27``  ``SIGNOFF PASS uft_top``, 28 passed
 ``uft_top-eco``    ``2c6bf27``  ``SIGNOFF FAIL``, 27 passed, frozen and goals of
                                 its configuration
-``uft_top-eco``    ``eefb4d6``  the same run with the mended configuration (R16)
+``uft_top-eco``    ``eefb4d6``  ``SIGNOFF PASS uft_top-eco``                    
 Own checks         ``2c6bf27``  flat timing 4 of 4, scan 24 of 24 chains, reset 3
                                 of 3 and targets 9 of 9 in each revision, the ECO
                                 frozen check and its 2 bad inputs, the ECO proof

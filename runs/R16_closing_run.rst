@@ -60,7 +60,7 @@ table and that goal, and the ECO group's configuration keeps the ECO's frozen
 table and its targets. The ECO top was then run again from ``eefb4d6`` on the
 same build::
 
-  (the run had not ended when this record was committed)
+  SIGNOFF PASS uft_top-eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 2 Figures
 =========
@@ -103,10 +103,11 @@ own-checks-eco`` from ``2c6bf27`` on the same build)::
 The ECO revision's flat timing gave the same worst slacks, with the worst
 hold path inside ``u_group3`` in place of ``u_group1``. The scan check
 passed on the group's 4 chains and the top's 20 in each revision. The ECO's
-own proof (``make eco-equiv``) ended with exit 0. ``make handoff-base`` wrote the base's hand-off from
-these runs (32 files in its manifest, every pin order equal to the flow's
-plan, power 60.2 mW for a group and 271.2 mW for the top). The ECO's hand-off
-takes its top's power report from the ECO top's run, so it follows that run.
+own proof (``make eco-equiv``) ended with exit 0. ``make handoff`` then wrote both revisions' hand-off from
+these runs (32 files in the base's manifest and 33 in the ECO's, every pin
+order equal to the flow's plan, power 60.2 mW for a group and 271.2 mW for
+the top in each revision). The ECO folder's list of differences found 19 of
+32 files different from the base's, as its table of file kinds expects.
 
 4 Release bars
 ==============
@@ -120,7 +121,8 @@ figures that the closing run had just written. The release run was not made on t
 =================
 
 * The closing run was not one ``make signoff`` of a single commit: the tops
-  ran again on ``2c6bf27`` after the pending row of R13 was removed.
+  ran again on ``2c6bf27`` after the pending row of R13 was removed, and the
+  ECO top once more on ``eefb4d6`` after its frozen table was removed.
 * The outline's aspect stays at 2.62 (``outline-aspect`` in
   ``signoff/pending``, run R14).
 * The deck judged 378 of the top's 1,890 windows, and its report of one of

@@ -39,7 +39,7 @@ R15  both           repair trial           (i)     (i)       (i)    44,723    62
 R16  ``uft_group``  SIGNOFF PASS           +21.0   0         +13.8  0         0       15,327
 R16  ECO group      SIGNOFF PASS           +20.8   0         +13.8  0         0       15,333
 R16  ``uft_top``    SIGNOFF PASS           +66.2   0         +13.5  0         0       131,377 (j)
-R16  ECO top        sign-off fail (k)      +65.9   0         +13.5  0         0       131,377 (j)
+R16  ECO top        SIGNOFF PASS (k)       +65.9   0         +13.5  0         0       131,377 (j)
 ===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -58,5 +58,5 @@ access point at detailed routing. (i) The top's incremental global route
 after repair left 44,723 tracks of overflow and the router 62,978
 violations; the group routed at +39.5 ps and +10.6 ps. R16 is the closing
 run, with the sign-off command's figures. (j) The top's cell and macro area
-with the groups as macros, as in R10. (k) Only frozen and goals failed, from
-the configuration; the mended configuration's run is in R16.
+with the groups as macros, as in R10. (k) After a change of its configuration;
+on ``2c6bf27`` only frozen and goals had failed, from the configuration.
