@@ -170,24 +170,40 @@ gate-case:
 # ---------------------------------------------------------------- sign-off of every level
 
 # Rebuilds both revisions to GDS and their views, then runs the sign-off
-# command on each level, groups first because the tops judge their levels
-# from the groups' runs, then the own checks of both revisions, the ECO's
-# frozen macros and grid, its own equivalence proof, and the hand-off. Every
-# step runs even when an earlier one fails, and the target fails if any does.
-SIGNOFF_LEVEL_JOBS ?= 8
+# command on each level, then the own checks of both revisions, the ECO's
+# frozen macros and grid, its own equivalence proof, and the hand-off. The
+# levels run two at a time: each top after its own group, because a top
+# judges its level from its group's run. Every step runs even when an earlier
+# one fails, and the target fails if any does.
+SIGNOFF_LEVEL_JOBS ?= 7
+SIGNOFF_AT_ONCE    ?= 2
 SIGNOFF_FLAGS      ?= --record
 SIGNOFF_CONFIGS    := uft_group uft_group_eco uft_top uft_top_eco
 
 signoff: route-group gds-group views-group route-top gds-top views-top eco
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/*.status
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_AT_ONCE) signoff-levels
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/$$config || status=1; \
+	  result=$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null || echo missing); \
+	  echo "== $$config: exit $$result"; [ "$$result" = 0 ] || status=1; \
 	done; \
 	for step in own-checks own-checks-eco check-eco-frozen check-eco-frozen-cases eco-equiv handoff; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "$$step failed"; }; \
 	done; \
 	exit $$status
+
+# One level's run, with its exit status kept for the target above. It builds
+# nothing, so run it through make signoff.
+signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_CONFIGS))
+signoff-level-uft_top: signoff-level-uft_group
+signoff-level-uft_top_eco: signoff-level-uft_group_eco
+signoff-level-%:
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
+	echo $$? > $(BUILD)/signoff/$*.status; tail -n 3 $(BUILD)/signoff/$*.log
+
+.PHONY: signoff-levels
 
 # ---------------------------------------------------------------- unit tests
 
