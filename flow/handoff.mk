@@ -14,7 +14,9 @@ HANDOFF_THREADS ?= 4
 
 # ---------------------------------------------------------------- sources
 
-handoff_spef      = $(foreach corner,$(HANDOFF_CORNERS),6_final_$(corner).spef=$(1)/6_final_$(corner).spef)
+# Parasitics at every corner that sign-off times (SS, TT, FF); the timing
+# reports are at the two corners that bound it.
+handoff_spef      = $(foreach corner,$(LAYOUT_CORNERS),6_final_$(corner).spef=$(1)/6_final_$(corner).spef)
 handoff_abstracts = uft_group.lef=$(1)/uft_group.lef $(foreach corner,$(LAYOUT_CORNERS),uft_group_$(corner).lib=$(1)/uft_group_$(corner).lib)
 
 HANDOFF_COPIES_base_uft_group := 6_final.gds=$(BUILD)/uft_group/6_final.gds 6_final.v=$(BUILD)/uft_group/6_final.v \
