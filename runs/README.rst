@@ -40,6 +40,10 @@ R16  ``uft_group``  SIGNOFF PASS           +21.0   0         +13.8  0         0 
 R16  ECO group      SIGNOFF PASS           +20.8   0         +13.8  0         0       15,333
 R16  ``uft_top``    SIGNOFF PASS           +66.2   0         +13.5  0         0       131,377 (j)
 R16  ECO top        SIGNOFF PASS (k)       +65.9   0         +13.5  0         0       131,377 (j)
+R17  ``uft_group``  SIGNOFF PASS           +21.0   0         +13.8  0         0       15,327
+R17  ECO group      SIGNOFF PASS           +20.8   0         +13.8  0         0       15,333
+R17  ``uft_top``    SIGNOFF PASS           +66.2   0         +13.5  0         0       131,377 (j)
+R17  ECO top        SIGNOFF PASS           +65.9   0         +13.5  0         0       131,377 (j)
 ===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -60,3 +64,5 @@ violations; the group routed at +39.5 ps and +10.6 ps. R16 is the closing
 run, with the sign-off command's figures. (j) The top's cell and macro area
 with the groups as macros, as in R10. (k) After a change of its configuration;
 on ``2c6bf27`` only frozen and goals had failed, from the configuration.
+R17 is one ``make signoff`` of commit ``8e23cd7`` from a clean checkout,
+which rebuilt R16's databases byte for byte and passed all four levels.
