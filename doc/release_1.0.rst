@@ -7,48 +7,48 @@
 Twiner-UFT 1.0 release notes
 ============================
 
-Release 1.0 is commit ``eefb4d6``, tagged ``v1.0``. It holds both revisions of
+Release 1.0 is commit ``8e23cd7``, tagged ``v1.0``. It holds both revisions of
 Twiner-UFT: the base, whose hit select takes the lowest-numbered hit, and the
 static-first ECO, whose hit select prefers a static entry. The ECO awaits the
 customer's approval, so both revisions ship, with the same ports, pins and top
 layout.
 
-Every level of both revisions passes the sign-off command, the ECO top
-after a change of its configuration, and every own check passes. The design is not signed off: the die's aspect of 2.62 falls
-short of the requirements' rectangle about three times as wide as it is tall,
-and stands open in ``signoff/pending``.
+One ``make signoff`` of that commit from a clean checkout gave ``SIGNOFF
+PASS`` at every level of both revisions, and every own check passed in the
+same run. One requirement is open: the die's aspect of 2.62 falls short of
+the requirements' rectangle about three times as wide as it is tall, and
+stands in ``signoff/pending``.
+
+The tag ``v1.0`` first stood on commit ``eefb4d6``, the last of three commits
+on which the levels had passed in three invocations (run R16). It was moved to
+``8e23cd7`` once a single ``make signoff`` of one commit had passed. The
+design files of the two commits are the same; ``8e23cd7`` changes the
+documents, the run records and the Makefile's ``signoff`` target, which runs
+the levels two at a time.
 
 1 Closing run
 =============
 
-The figures of these notes are those of run R16 (``runs/R16_closing_run.rst``).
-``make signoff`` ran from a clean checkout of commit ``9484f9d`` with an empty
-``build/`` on 2026-12-20. It rebuilt both revisions from the RTL and passed
-``uft_group`` and ``uft_group-eco``. Its top failed only on a pending row that
-the fix of run R13 had emptied, so the row was removed in commit ``2c6bf27``,
-which changes nothing else, and the make run was stopped before the ECO top.
-The sign-off command then ran on ``uft_top`` and ``uft_top-eco`` from a clean
-checkout of ``2c6bf27`` on the same build, with ``--record``, followed by the
-steps that the make run would have taken next: the own checks of both
-revisions, the ECO's frozen check, the ECO's own proof and ``make handoff``.
-The ECO top failed there on its configuration's frozen table, which commit
-``eefb4d6`` (the release) removes. The verdicts are listed in the following
-table.
+The figures of these notes are those of run R17
+(``runs/R17_single_closing_run.rst``). ``make signoff`` ran on 2026-12-20
+from a clean checkout of commit ``8e23cd7``, with an empty ``build/`` and an
+empty ``HOME``, beside the locked limits, and ended with exit 0 after 2 hours
+16 minutes. It rebuilt both revisions from the RTL, ran the sign-off command
+with ``--record`` on the four levels, then the own checks of both revisions,
+the ECO's frozen check and its bad inputs, the ECO's own proof and ``make
+handoff``. The verdicts are listed in the following table.
 
-=================  ===========  ====================================================
-Level              Commit       Verdict
-=================  ===========  ====================================================
-``uft_group``      ``9484f9d``  ``SIGNOFF PASS uft_group``, 27 passed
-``uft_group-eco``  ``9484f9d``  ``SIGNOFF PASS uft_group-eco``, 28 passed
-``uft_top``        ``9484f9d``  ``SIGNOFF FAIL``, only the emptied pending row (drc)
-``uft_top``        ``2c6bf27``  ``SIGNOFF PASS uft_top``, 28 passed
-``uft_top-eco``    ``2c6bf27``  ``SIGNOFF FAIL``, 27 passed, frozen and goals of
-                                its configuration
-``uft_top-eco``    ``eefb4d6``  ``SIGNOFF PASS uft_top-eco``                    
-Own checks         ``2c6bf27``  flat timing 4 of 4, scan 24 of 24 chains, reset 3
-                                of 3 and targets 9 of 9 in each revision, the ECO
-                                frozen check and its 2 bad inputs, the ECO proof
-=================  ===========  ====================================================
+=================  =====================================================
+Level              Verdict
+=================  =====================================================
+``uft_group``      ``SIGNOFF PASS uft_group``, 28 passed
+``uft_group-eco``  ``SIGNOFF PASS uft_group-eco``, 29 passed
+``uft_top``        ``SIGNOFF PASS uft_top``, 29 passed
+``uft_top-eco``    ``SIGNOFF PASS uft_top-eco``, 29 passed
+Own checks         flat timing 4 of 4, scan 24 of 24 chains, reset 3 of
+                   3 and targets 9 of 9 in each revision, the ECO frozen
+                   check and its 2 bad inputs, the ECO's own proof
+=================  =====================================================
 
 The main figures are listed in the following table. Setup is at SS in the
 functional mode, hold at FF, and the drop is that of the worse rail.
@@ -64,26 +64,38 @@ Level                  Setup        Hold         IR drop     Power      Cells
 
 The ECO adds or moves 95 cells of the group against a limit of 300, and is
 proven equal to the patched RTL by the sign-off command and by the project's
-own proof.
+own proof. These figures equal those of run R16, whose databases R17 rebuilt
+byte for byte.
 
 2 Release bars
 ==============
 
-``signoff run signoff/uft_group.toml --release`` on the closing run's build
-gave ``SIGNOFF PASS uft_group: 28 passed``; its record check compared with
-the figures that the closing run had just recorded. The release run was not
-made on ``uft_group-eco``, ``uft_top`` or ``uft_top-eco``: each top run takes
-about 80 minutes, and the time went to the closing run. The command's release bars allow no open item. The only open item is the
-outline's aspect, a row of the project's own under a key without a colon,
-which no check of the command judges, so the outcome of those release runs
-is expected to equal their verdicts above, but was not seen.
+``signoff run signoff/<level>.toml --release`` ran on R17's build for each
+level, from the same checkout of ``8e23cd7``, each with its own ``--out``
+(``build/signoff/release_<level>``), after or beside the closing run. The
+checkout moved to ``b6b659f`` while three of them ran; that commit changes
+only ``flow/handoff.mk``, which no sign-off configuration reads. The
+release bars allow nothing open. Each run's record check compared its
+figures with those that R17 had just written. The last lines were::
+
+  SIGNOFF PASS uft_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS uft_group-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS uft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS uft_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every level passes the release bars. The open item of ``signoff/pending``,
+the outline's aspect, is a row of the project's own under a key without a
+colon, which no check of the command judges, so the release runs do not see
+it; it stays open all the same (section 4).
 
 3 Deliverables
 ==============
 
 ``make handoff`` writes the hand-off of the base into ``build/handoff/base``
 and of the ECO revision into ``build/handoff/eco``, each with ``uft_group``
-and ``uft_top``: GDS, the final netlists with scan, SPEF at SS, TT and FF,
+and ``uft_top``: GDS, the final netlists with scan, SPEF at SS, TT and FF
+(at SS and FF only in the hand-off of ``8e23cd7`` itself; commit ``b6b659f``
+adds TT, and its ``make handoff`` ran on R17's build),
 the SDC of each mode as signed off, timing reports of each mode at SS and FF,
 the group's LEF and Liberty at each corner, the pin order, a power report per
 rail and a manifest with checksums, the commit and the run. The ECO folder's
@@ -143,4 +155,4 @@ Known weaknesses, none of which the sign-off command fails:
 * Four mutants survive, argued in runs R05 and R10 against the final RTL.
 * The Murphi model of the engine does not reach two dynamic copies of one key.
 * The lock check has nothing to compare in a checkout without the locked
-  files beside it, as in CI and the closing run.
+  files beside it, as in CI; the closing run stood beside them and passed it.

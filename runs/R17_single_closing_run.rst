@@ -113,8 +113,17 @@ expects.
 ==============
 
 ``signoff run signoff/<level>.toml --release`` ran on the same build for each
-level, each with its own ``--out`` (``build/signoff/release_<level>``); the
-results are given in the release notes of 1.0.
+level, each with its own ``--out`` (``build/signoff/release_<level>``): the
+ECO group from 18:30, the group and the top from 19:36, the ECO top from
+19:51, the last ending at 21:41. The checkout moved to ``b6b659f`` (section
+3) while three of them ran; that commit changes only ``flow/handoff.mk``,
+which no sign-off configuration reads. Each passed, its record check comparing
+with the figures that this run had written::
+
+  SIGNOFF PASS uft_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS uft_group-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS uft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS uft_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 5 Not run or open
 =================
