@@ -110,74 +110,78 @@ set buffer_master [$db findMaster $SRAM_CLOCK_BUFFER]
 set gap [expr {round(($MACRO_HALO_UM + 0.5) * $dbu)}]
 set core_top [[$block getCoreArea] yMax]
 set report [open $build_dir/reports/4_cts_sram_taps.rpt w]
-puts $report [format "%-44s %-24s %9s %9s" sram net arrival lead]
 set buffers {}
 set index 0
-foreach iterm $sram_pins {
-  set sram [$iterm getInst]
-  set pin [$iterm getBBox]
-  set macro [$sram getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {min(([$pin yMin] + [$pin yMax]) / 2, $core_top - 2 * [$buffer_master getHeight])}]
-  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
-    set buffer_x [expr {[$macro xMin] - $gap - [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro xMax] + $gap}]
-  }
+if {[info exists SRAM_TAP_LEAVES] && $SRAM_TAP_LEAVES eq "own"} {
+  source [file join $flow_dir sram_taps.tcl]
+} else {
+  puts $report [format "%-44s %-24s %9s %9s" sram net arrival lead]
+  foreach iterm $sram_pins {
+    set sram [$iterm getInst]
+    set pin [$iterm getBBox]
+    set macro [$sram getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {min(([$pin yMin] + [$pin yMax]) / 2, $core_top - 2 * [$buffer_master getHeight])}]
+    if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+      set buffer_x [expr {[$macro xMin] - $gap - [$buffer_master getWidth]}]
+    } else {
+      set buffer_x [expr {[$macro xMax] + $gap}]
+    }
 
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend buffers sram_clock_buffer_$index
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend buffers sram_clock_buffer_$index
 
-  # The first try takes the nearest candidate by guess. Each later try
-  # corrects the guess by what the last one missed, and the closest wins.
-  set input [$buffer findITerm A]
-  set offset $SRAM_BUFFER_PS
-  set tried {}
-  set best ""
-  set best_miss Inf
-  for {set try 0} {$try < $SRAM_TAP_TRIES} {incr try} {
-    set pick ""
-    set pick_cost Inf
-    foreach tap $taps {
-      lassign $tap tap_net time location
-      if {$tap_net in $tried} {
+    # The first try takes the nearest candidate by guess. Each later try
+    # corrects the guess by what the last one missed, and the closest wins.
+    set input [$buffer findITerm A]
+    set offset $SRAM_BUFFER_PS
+    set tried {}
+    set best ""
+    set best_miss Inf
+    for {set try 0} {$try < $SRAM_TAP_TRIES} {incr try} {
+      set pick ""
+      set pick_cost Inf
+      foreach tap $taps {
+        lassign $tap tap_net time location
+        if {$tap_net in $tried} {
+          continue
+        }
+        lassign $location tx ty
+        set distance [expr {(abs($tx - $buffer_x) + abs($ty - $pin_y)) / double($dbu)}]
+        set cost [expr {abs($time + $offset + $SRAM_TAP_PS_PER_UM * $distance - $target)}]
+        if {$cost < $pick_cost} {
+          set pick_cost $cost
+          set pick [list $tap_net $time $distance]
+        }
+      }
+      if {$pick eq ""} {
+        break
+      }
+      lassign $pick tap_net time distance
+      lappend tried $tap_net
+      $input connect $tap_net
+      set arrival [sram_arrival $iterm]
+      $input disconnect
+      if {$arrival eq ""} {
         continue
       }
-      lassign $location tx ty
-      set distance [expr {(abs($tx - $buffer_x) + abs($ty - $pin_y)) / double($dbu)}]
-      set cost [expr {abs($time + $offset + $SRAM_TAP_PS_PER_UM * $distance - $target)}]
-      if {$cost < $pick_cost} {
-        set pick_cost $cost
-        set pick [list $tap_net $time $distance]
+      set offset [expr {$arrival - $time - $SRAM_TAP_PS_PER_UM * $distance}]
+      if {abs($arrival - $target) < $best_miss} {
+        set best_miss [expr {abs($arrival - $target)}]
+        set best [list $tap_net $arrival]
       }
     }
-    if {$pick eq ""} {
-      break
-    }
-    lassign $pick tap_net time distance
-    lappend tried $tap_net
+    lassign $best tap_net arrival
     $input connect $tap_net
-    set arrival [sram_arrival $iterm]
-    $input disconnect
-    if {$arrival eq ""} {
-      continue
-    }
-    set offset [expr {$arrival - $time - $SRAM_TAP_PS_PER_UM * $distance}]
-    if {abs($arrival - $target) < $best_miss} {
-      set best_miss [expr {abs($arrival - $target)}]
-      set best [list $tap_net $arrival]
-    }
+    puts $report [format "%-44s %-24s %9.1f %9.1f" [$sram getName] [$tap_net getName] $arrival [expr {$mean_fast - $arrival}]]
+    incr index
   }
-  lassign $best tap_net arrival
-  $input connect $tap_net
-  puts $report [format "%-44s %-24s %9.1f %9.1f" [$sram getName] [$tap_net getName] $arrival [expr {$mean_fast - $arrival}]]
-  incr index
 }
 close $report
 connect_supplies
