@@ -147,6 +147,18 @@ def check_utilization(check, settings, layout, sizes):
     check.result("utilization", problems, figure)
 
 
+def check_outline(check, settings, layout):
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    figure = "%.2f x %.2f um, aspect %.2f" % (width, height, width / height)
+    problems = []
+    if "DIE_ASPECT" in settings:
+        low, high = (float(value) for value in settings["DIE_ASPECT"])
+        if not low <= width / height <= high:
+            problems.append("aspect %.2f outside %.2f to %.2f" % (width / height, low, high))
+    check.result("outline", problems, figure)
+
+
 def check_pairs(check, settings, layout, sizes):
     master = settings["MACRO_MASTER"]
     boxes = macro_boxes(layout, sizes, {master})
@@ -308,6 +320,13 @@ def check_pins(check, settings, layout):
             problems.append("%s is on %s" % (name, pin["layer"]))
         along = pin["x"] if side in ("south", "north") else pin["y"]
         placed[side].append((along, edges[side].index(entry_of(name, edges[side])), name))
+    if settings.get("RESULT_PLACE") == "west" and "west" in placed:
+        lowest = min((component["y"] for component in layout.components.values()
+                      if component["master"] == settings["RESULT_MASTER"]), default=None)
+        for along, _rank, name in placed["west"]:
+            if lowest is not None and along > lowest - settings["MACRO_HALO_UM"]:
+                problems.append("%s stands beside the result banks at y %.2f um" % (name, along))
+                break
     for side, pins in placed.items():
         pins.sort()
         for (_, rank, name), (_, next_rank, next_name) in zip(pins, pins[1:]):
@@ -449,6 +468,7 @@ def main():
     print("%s: %s" % (settings["DESIGN_NAME"], args.def_file))
     check = Check()
     check_utilization(check, settings, layout, sizes)
+    check_outline(check, settings, layout)
     if settings["FLOORPLAN_STYLE"] == "pairs":
         boxes = check_pairs(check, settings, layout, sizes)
     else:

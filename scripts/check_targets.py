@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_targets.py : utilization, channels, Vt mix and cell counts
+# check_targets.py : utilization, channels, aspect, Vt mix and cells
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -24,6 +24,9 @@ LARGEST_CHANNEL_UM = 12.0
 SLVT_SHARE = 0.28
 ESTIMATES = {"uft_group": 22000, "uft_top": 17000}
 ESTIMATE_ALL = 105000
+# a rectangle about three times as wide as it is tall, read as within 5% of 3
+DIE_ASPECT = 3.0
+DIE_ASPECT_TOLERANCE = 0.05
 PARTITION = "uft_group"
 COPIES = ("u_group0", "u_group1", "u_group2", "u_group3")
 
@@ -132,6 +135,14 @@ def check_channels(result, level, sizes):
     result.line(not problems, "channels/%s" % level.name, figure + ("; " + "; ".join(problems) if problems else ""))
 
 
+def check_aspect(result, level):
+    west, south, east, north = level.layout.die
+    aspect = (east - west) / (north - south)
+    result.line(abs(aspect - DIE_ASPECT) <= DIE_ASPECT * DIE_ASPECT_TOLERANCE, "aspect/%s" % level.name,
+                "%.2f (%.2f x %.2f um), %.2f within %.0f%%" % (aspect, east - west, north - south, DIE_ASPECT,
+                                                             100 * DIE_ASPECT_TOLERANCE))
+
+
 def slvt_count(cells):
     return sum(1 for master in cells if master.endswith("_SL"))
 
@@ -175,6 +186,7 @@ def main():
         check_utilization(result, level, sizes)
         if level.name != PARTITION:
             check_channels(result, level, sizes)
+            check_aspect(result, level)
         cells[level.name] = level.logic_cells(level.masters)
         check_slvt(result, level.name, cells[level.name])
         check_cells(result, level, len(cells[level.name]))
