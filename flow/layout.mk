@@ -104,10 +104,28 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/4_cts.odb $(LAYOUT_PNR) -exit flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/5_route.log; exit 1; }
 
-$$($(1)_DIR)/6_final.stamp: flow/final.tcl flow/reports.tcl $$($(1)_DIR)/5_route.odb $$($(1)_COMMON) layout-force
+# A level that sets $(1)_HOLD_TRIM takes surplus hold buffers off the paths
+# that miss setup on its routed database, each corner measured alone.
+$(1)_ROUTED := $$($(1)_DIR)/$$(if $$($(1)_HOLD_TRIM),5_trim,5_route).odb
+
+$$($(1)_DIR)/5_trim.stamp: flow/hold_trim.tcl flow/reports.tcl $$($(1)_DIR)/5_route.odb $$($(1)_COMMON) layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/5_trim.odb: $$($(1)_DIR)/5_trim.stamp
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb CORNER=SS TRIM_STEP=measure \
+	  $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim_SS.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/5_5_trim_SS.log; exit 1; }
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb CORNER=FF TRIM_STEP=measure \
+	  TRIM_ENDPOINTS=$$($(1)_DIR)/reports/5_5_trim_SS.txt \
+	  $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim_FF.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/5_5_trim_FF.log; exit 1; }
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb TRIM_STEP=edit \
+	  $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/5_5_trim.log; exit 1; }
+
+$$($(1)_DIR)/6_final.stamp: flow/final.tcl flow/reports.tcl $$($(1)_ROUTED) $$($(1)_COMMON) layout-force
 	$$(layout_stamp)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb $(LAYOUT_PNR) -exit flow/final.tcl > $$($(1)_DIR)/6_final.log 2>&1 \
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_ROUTED) $(LAYOUT_PNR) -exit flow/final.tcl > $$($(1)_DIR)/6_final.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/6_final.log; exit 1; }
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb
 $$(foreach corner,$(LAYOUT_CORNERS),$$($(1)_DIR)/6_final_$$(corner).spef): $$($(1)_DIR)/6_final.odb
@@ -188,6 +206,7 @@ $(GROUP_EDGES): $(BUILD)/uft_group/uft_group_edges.stamp
 	  || { tail -n 20 $(BUILD)/uft_group/7_block_edges.log; exit 1; }
 	@tail -n 1 $(BUILD)/uft_group/7_block_edges.log
 
+uft_top_HOLD_TRIM := 1
 $(eval $(call layout_level,uft_top,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_VIEWS) $(GROUP_EDGES) $(BUILD)/uft_group/6_final.gds))
 
 TOP_VIEWS := $(BUILD)/uft_top/uft_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/uft_top/uft_top_$(corner).lib)
@@ -205,7 +224,7 @@ $(BUILD)/uft_top/bumps.toml: flow/bumps.py flow/settings/uft_top.tcl $(BUILD)/uf
 .PHONY: floorplan-group place-group cts-group route-group gds-group views-group abstract-group
 .PHONY: floorplan-top place-top cts-top route-top gds-top views-top check-bumps
 .PHONY: pictures
-.PHONY: check-floorplan check-floorplan-group check-floorplan-top check-floorplan-cases
+.PHONY: check-floorplan check-floorplan-group check-floorplan-top check-floorplan-cases check-floorplan-top-cases
 
 floorplan-group: $(BUILD)/uft_group/2_floorplan.odb
 place-group:     $(BUILD)/uft_group/3_place.odb
@@ -224,7 +243,7 @@ check-bumps:     $(BUILD)/uft_top/bumps.toml
 
 pictures: $(foreach level,uft_group uft_top,$(foreach stage,2_floorplan 3_place 6_final,$(BUILD)/$(level)/reports/$(stage).png))
 
-check-floorplan: check-floorplan-group check-floorplan-top check-floorplan-cases
+check-floorplan: check-floorplan-group check-floorplan-top check-floorplan-cases check-floorplan-top-cases
 
 check-floorplan-group: $(BUILD)/uft_group/3_place.def
 	BUILD_ROOT=$(BUILD) $(PYTHON) scripts/check_floorplan.py --settings flow/settings/uft_group.tcl --def $<
@@ -241,6 +260,21 @@ check-floorplan-cases: $(BUILD)/uft_group/3_place.def
 	  result=$(BUILD)/uft_group/reports/$$(basename $$case .tcl).txt; \
 	  BUILD_ROOT=$(BUILD) $(PYTHON) scripts/check_floorplan.py --settings flow/settings/uft_group.tcl \
 	    --settings $$case --def $(BUILD)/uft_group/3_place.def > $$result 2>&1; \
+	  if grep -q "^FAIL $$expect " $$result; then echo "$$case: fails on $$expect"; \
+	  else echo "$$case: no failure on $$expect"; cat $$result; exit 1; fi; \
+	done
+
+# The top's outline and its west pins have bad inputs of their own, judged on
+# the top's placement.
+FLOORPLAN_TOP_CASES := $(wildcard tests/cases/top_floorplan_*.tcl)
+
+check-floorplan-top-cases: $(BUILD)/uft_top/3_place.def
+	@test -n "$(FLOORPLAN_TOP_CASES)" || { echo "no tests/cases/top_floorplan_*.tcl"; exit 1; }
+	@for case in $(FLOORPLAN_TOP_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  result=$(BUILD)/uft_top/reports/$$(basename $$case .tcl).txt; \
+	  BUILD_ROOT=$(BUILD) $(PYTHON) scripts/check_floorplan.py --settings flow/settings/uft_top.tcl \
+	    --settings $$case --def $(BUILD)/uft_top/3_place.def > $$result 2>&1; \
 	  if grep -q "^FAIL $$expect " $$result; then echo "$$case: fails on $$expect"; \
 	  else echo "$$case: no failure on $$expect"; cat $$result; exit 1; fi; \
 	done
