@@ -188,7 +188,7 @@ signoff: route-group gds-group views-group route-top gds-top views-top eco
 	  result=$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null || echo missing); \
 	  echo "== $$config: exit $$result"; [ "$$result" = 0 ] || status=1; \
 	done; \
-	for step in own-checks own-checks-eco check-eco-frozen check-eco-frozen-cases eco-equiv handoff; do \
+	for step in check-floorplan-top check-floorplan-top-cases own-checks own-checks-eco check-eco-frozen check-eco-frozen-cases eco-equiv handoff; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "$$step failed"; }; \
 	done; \
 	exit $$status
@@ -234,11 +234,12 @@ doc/images/uft_group_final.png: $(BUILD)/uft_group/6_final.def flow/picture.tcl
 doc/images/uft_group_eco_final.png: $(BUILD)/uft_group_eco/6_final.def flow/picture.tcl
 	$(call doc_picture,flow/settings/uft_group.tcl,$<,600)
 
-# The strip only: the groups above it are blocked on every signal layer.
+# The whole die, because the column carries the banks' wires as the strip
+# carries the rest. The groups show as blocked on every signal layer.
 doc/images/uft_top_strip_congestion.png: $(BUILD)/uft_top/4_cts.def flow/congestion_picture.tcl
 	@mkdir -p $(@D) $(BUILD)/pictures
 	SETTINGS=flow/settings/uft_top.tcl BUILD_ROOT=$(BUILD) DEF_FILE=$< IMAGE_FILE=$@ PICTURE_WIDTH=1400 \
-	  PICTURE_AREA="0 0 699.19 80" QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -exit flow/congestion_picture.tcl \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -exit flow/congestion_picture.tcl \
 	  > $(BUILD)/pictures/$(notdir $@).log 2>&1 || { tail -n 20 $(BUILD)/pictures/$(notdir $@).log; exit 1; }
 
 pictures-doc: $(DOC_PICTURES)

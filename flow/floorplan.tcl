@@ -68,6 +68,45 @@ if {[info exists BLOCK_EDGES]} {
   }
 }
 
+# ---------------------------------------------------------------- broadcast registers
+# Registers that every group reads stand in a region under the middle of
+# the group row, so that the farthest group is no farther than half the
+# row. Left to the placer, they follow the logic that writes them.
+if {[info exists BROADCAST_REGISTERS]} {
+  set row_west Inf
+  set row_east -Inf
+  set row_south Inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $GROUP_MASTER} {
+      set box [$inst getBBox]
+      set row_west [expr {min($row_west, [$box xMin])}]
+      set row_east [expr {max($row_east, [$box xMax])}]
+      set row_south [expr {min($row_south, [$box yMin])}]
+    }
+  }
+  lassign $BROADCAST_REGION_UM region_width region_height
+  set centre [expr {($row_west + $row_east) / 2}]
+  set half [expr {round($region_width * $dbu / 2)}]
+  set region [odb::dbRegion_create $block broadcast_registers]
+  odb::dbBox_create $region [expr {$centre - $half}] [expr {$row_south - round($region_height * $dbu)}] \
+    [expr {$centre + $half}] $row_south
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region broadcast_registers]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $BROADCAST_REGISTERS {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  if {!$members} {
+    error "no register matches $BROADCAST_REGISTERS"
+  }
+  puts "broadcast registers in the middle region: $members"
+}
+
 # ---------------------------------------------------------------- taps
 tapcell -distance $TAP_DISTANCE_UM \
   -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -17,253 +17,224 @@ gds   = "build/uft_top/6_final.gds"
 # holds these to the routed top and must be run after a change of outline.
 [power]
 sources.VDD = [
-  ["M9", 30.000, 7.245], ["M9", 30.000, 11.245], ["M9", 30.000, 15.245], ["M9", 30.000, 19.245],
-  ["M9", 30.000, 47.245], ["M9", 30.000, 51.245], ["M9", 30.000, 55.245], ["M9", 30.000, 59.245],
-  ["M9", 30.000, 87.245], ["M9", 30.000, 91.245], ["M9", 30.000, 95.245], ["M9", 30.000, 99.245],
-  ["M9", 30.000, 127.245], ["M9", 30.000, 131.245], ["M9", 30.000, 135.245], ["M9", 30.000, 139.245],
-  ["M9", 30.000, 167.245], ["M9", 30.000, 171.245], ["M9", 30.000, 175.245], ["M9", 30.000, 179.245],
-  ["M9", 30.000, 207.245], ["M9", 30.000, 211.245], ["M9", 30.000, 215.245], ["M9", 30.000, 219.245],
-  ["M9", 30.000, 247.245], ["M9", 30.000, 251.245], ["M9", 30.000, 255.245], ["M9", 30.000, 259.245],
-  ["M9", 70.000, 7.245], ["M9", 70.000, 11.245], ["M9", 70.000, 15.245], ["M9", 70.000, 19.245],
-  ["M9", 70.000, 47.245], ["M9", 70.000, 51.245], ["M9", 70.000, 55.245], ["M9", 70.000, 59.245],
-  ["M9", 70.000, 87.245], ["M9", 70.000, 91.245], ["M9", 70.000, 95.245], ["M9", 70.000, 99.245],
-  ["M9", 70.000, 127.245], ["M9", 70.000, 131.245], ["M9", 70.000, 135.245], ["M9", 70.000, 139.245],
-  ["M9", 70.000, 167.245], ["M9", 70.000, 171.245], ["M9", 70.000, 175.245], ["M9", 70.000, 179.245],
-  ["M9", 70.000, 207.245], ["M9", 70.000, 211.245], ["M9", 70.000, 215.245], ["M9", 70.000, 219.245],
-  ["M9", 70.000, 247.245], ["M9", 70.000, 251.245], ["M9", 70.000, 255.245], ["M9", 70.000, 259.245],
-  ["M9", 110.000, 7.245], ["M9", 110.000, 11.245], ["M9", 110.000, 15.245], ["M9", 110.000, 19.245],
-  ["M9", 110.000, 47.245], ["M9", 110.000, 51.245], ["M9", 110.000, 55.245], ["M9", 110.000, 59.245],
-  ["M9", 110.000, 87.245], ["M9", 110.000, 91.245], ["M9", 110.000, 95.245], ["M9", 110.000, 99.245],
-  ["M9", 110.000, 127.245], ["M9", 110.000, 131.245], ["M9", 110.000, 135.245], ["M9", 110.000, 139.245],
-  ["M9", 110.000, 167.245], ["M9", 110.000, 171.245], ["M9", 110.000, 175.245], ["M9", 110.000, 179.245],
-  ["M9", 110.000, 207.245], ["M9", 110.000, 211.245], ["M9", 110.000, 215.245], ["M9", 110.000, 219.245],
-  ["M9", 110.000, 247.245], ["M9", 110.000, 251.245], ["M9", 110.000, 255.245], ["M9", 110.000, 259.245],
-  ["M9", 150.000, 7.245], ["M9", 150.000, 11.245], ["M9", 150.000, 15.245], ["M9", 150.000, 19.245],
-  ["M9", 150.000, 47.245], ["M9", 150.000, 51.245], ["M9", 150.000, 55.245], ["M9", 150.000, 59.245],
-  ["M9", 150.000, 87.245], ["M9", 150.000, 91.245], ["M9", 150.000, 95.245], ["M9", 150.000, 99.245],
-  ["M9", 150.000, 127.245], ["M9", 150.000, 131.245], ["M9", 150.000, 135.245], ["M9", 150.000, 139.245],
-  ["M9", 150.000, 167.245], ["M9", 150.000, 171.245], ["M9", 150.000, 175.245], ["M9", 150.000, 179.245],
-  ["M9", 150.000, 207.245], ["M9", 150.000, 211.245], ["M9", 150.000, 215.245], ["M9", 150.000, 219.245],
-  ["M9", 150.000, 247.245], ["M9", 150.000, 251.245], ["M9", 150.000, 255.245], ["M9", 150.000, 259.245],
-  ["M9", 190.000, 7.245], ["M9", 190.000, 11.245], ["M9", 190.000, 15.245], ["M9", 190.000, 19.245],
-  ["M9", 190.000, 47.245], ["M9", 190.000, 51.245], ["M9", 190.000, 55.245], ["M9", 190.000, 59.245],
-  ["M9", 190.000, 87.245], ["M9", 190.000, 91.245], ["M9", 190.000, 95.245], ["M9", 190.000, 99.245],
-  ["M9", 190.000, 127.245], ["M9", 190.000, 131.245], ["M9", 190.000, 135.245], ["M9", 190.000, 139.245],
-  ["M9", 190.000, 167.245], ["M9", 190.000, 171.245], ["M9", 190.000, 175.245], ["M9", 190.000, 179.245],
-  ["M9", 190.000, 207.245], ["M9", 190.000, 211.245], ["M9", 190.000, 215.245], ["M9", 190.000, 219.245],
-  ["M9", 190.000, 247.245], ["M9", 190.000, 251.245], ["M9", 190.000, 255.245], ["M9", 190.000, 259.245],
-  ["M9", 230.000, 7.245], ["M9", 230.000, 11.245], ["M9", 230.000, 15.245], ["M9", 230.000, 19.245],
-  ["M9", 230.000, 47.245], ["M9", 230.000, 51.245], ["M9", 230.000, 55.245], ["M9", 230.000, 59.245],
-  ["M9", 230.000, 87.245], ["M9", 230.000, 91.245], ["M9", 230.000, 95.245], ["M9", 230.000, 99.245],
-  ["M9", 230.000, 127.245], ["M9", 230.000, 131.245], ["M9", 230.000, 135.245], ["M9", 230.000, 139.245],
-  ["M9", 230.000, 167.245], ["M9", 230.000, 171.245], ["M9", 230.000, 175.245], ["M9", 230.000, 179.245],
-  ["M9", 230.000, 207.245], ["M9", 230.000, 211.245], ["M9", 230.000, 215.245], ["M9", 230.000, 219.245],
-  ["M9", 230.000, 247.245], ["M9", 230.000, 251.245], ["M9", 230.000, 255.245], ["M9", 230.000, 259.245],
-  ["M9", 270.000, 7.245], ["M9", 270.000, 11.245], ["M9", 270.000, 15.245], ["M9", 270.000, 19.245],
-  ["M9", 270.000, 47.245], ["M9", 270.000, 51.245], ["M9", 270.000, 55.245], ["M9", 270.000, 59.245],
-  ["M9", 270.000, 87.245], ["M9", 270.000, 91.245], ["M9", 270.000, 95.245], ["M9", 270.000, 99.245],
-  ["M9", 270.000, 127.245], ["M9", 270.000, 131.245], ["M9", 270.000, 135.245], ["M9", 270.000, 139.245],
-  ["M9", 270.000, 167.245], ["M9", 270.000, 171.245], ["M9", 270.000, 175.245], ["M9", 270.000, 179.245],
-  ["M9", 270.000, 207.245], ["M9", 270.000, 211.245], ["M9", 270.000, 215.245], ["M9", 270.000, 219.245],
-  ["M9", 270.000, 247.245], ["M9", 270.000, 251.245], ["M9", 270.000, 255.245], ["M9", 270.000, 259.245],
-  ["M9", 310.000, 7.245], ["M9", 310.000, 11.245], ["M9", 310.000, 15.245], ["M9", 310.000, 19.245],
-  ["M9", 310.000, 47.245], ["M9", 310.000, 51.245], ["M9", 310.000, 55.245], ["M9", 310.000, 59.245],
-  ["M9", 310.000, 87.245], ["M9", 310.000, 91.245], ["M9", 310.000, 95.245], ["M9", 310.000, 99.245],
-  ["M9", 310.000, 127.245], ["M9", 310.000, 131.245], ["M9", 310.000, 135.245], ["M9", 310.000, 139.245],
-  ["M9", 310.000, 167.245], ["M9", 310.000, 171.245], ["M9", 310.000, 175.245], ["M9", 310.000, 179.245],
-  ["M9", 310.000, 207.245], ["M9", 310.000, 211.245], ["M9", 310.000, 215.245], ["M9", 310.000, 219.245],
-  ["M9", 310.000, 247.245], ["M9", 310.000, 251.245], ["M9", 310.000, 255.245], ["M9", 310.000, 259.245],
-  ["M9", 350.000, 7.245], ["M9", 350.000, 11.245], ["M9", 350.000, 15.245], ["M9", 350.000, 19.245],
-  ["M9", 350.000, 47.245], ["M9", 350.000, 51.245], ["M9", 350.000, 55.245], ["M9", 350.000, 59.245],
-  ["M9", 350.000, 87.245], ["M9", 350.000, 91.245], ["M9", 350.000, 95.245], ["M9", 350.000, 99.245],
-  ["M9", 350.000, 127.245], ["M9", 350.000, 131.245], ["M9", 350.000, 135.245], ["M9", 350.000, 139.245],
-  ["M9", 350.000, 167.245], ["M9", 350.000, 171.245], ["M9", 350.000, 175.245], ["M9", 350.000, 179.245],
-  ["M9", 350.000, 207.245], ["M9", 350.000, 211.245], ["M9", 350.000, 215.245], ["M9", 350.000, 219.245],
-  ["M9", 350.000, 247.245], ["M9", 350.000, 251.245], ["M9", 350.000, 255.245], ["M9", 350.000, 259.245],
-  ["M9", 390.000, 7.245], ["M9", 390.000, 11.245], ["M9", 390.000, 15.245], ["M9", 390.000, 19.245],
-  ["M9", 390.000, 47.245], ["M9", 390.000, 51.245], ["M9", 390.000, 55.245], ["M9", 390.000, 59.245],
-  ["M9", 390.000, 87.245], ["M9", 390.000, 91.245], ["M9", 390.000, 95.245], ["M9", 390.000, 99.245],
-  ["M9", 390.000, 127.245], ["M9", 390.000, 131.245], ["M9", 390.000, 135.245], ["M9", 390.000, 139.245],
-  ["M9", 390.000, 167.245], ["M9", 390.000, 171.245], ["M9", 390.000, 175.245], ["M9", 390.000, 179.245],
-  ["M9", 390.000, 207.245], ["M9", 390.000, 211.245], ["M9", 390.000, 215.245], ["M9", 390.000, 219.245],
-  ["M9", 390.000, 247.245], ["M9", 390.000, 251.245], ["M9", 390.000, 255.245], ["M9", 390.000, 259.245],
-  ["M9", 430.000, 7.245], ["M9", 430.000, 11.245], ["M9", 430.000, 15.245], ["M9", 430.000, 19.245],
-  ["M9", 430.000, 47.245], ["M9", 430.000, 51.245], ["M9", 430.000, 55.245], ["M9", 430.000, 59.245],
-  ["M9", 430.000, 87.245], ["M9", 430.000, 91.245], ["M9", 430.000, 95.245], ["M9", 430.000, 99.245],
-  ["M9", 430.000, 127.245], ["M9", 430.000, 131.245], ["M9", 430.000, 135.245], ["M9", 430.000, 139.245],
-  ["M9", 430.000, 167.245], ["M9", 430.000, 171.245], ["M9", 430.000, 175.245], ["M9", 430.000, 179.245],
-  ["M9", 430.000, 207.245], ["M9", 430.000, 211.245], ["M9", 430.000, 215.245], ["M9", 430.000, 219.245],
-  ["M9", 430.000, 247.245], ["M9", 430.000, 251.245], ["M9", 430.000, 255.245], ["M9", 430.000, 259.245],
-  ["M9", 470.000, 7.245], ["M9", 470.000, 11.245], ["M9", 470.000, 15.245], ["M9", 470.000, 19.245],
-  ["M9", 470.000, 47.245], ["M9", 470.000, 51.245], ["M9", 470.000, 55.245], ["M9", 470.000, 59.245],
-  ["M9", 470.000, 87.245], ["M9", 470.000, 91.245], ["M9", 470.000, 95.245], ["M9", 470.000, 99.245],
-  ["M9", 470.000, 127.245], ["M9", 470.000, 131.245], ["M9", 470.000, 135.245], ["M9", 470.000, 139.245],
-  ["M9", 470.000, 167.245], ["M9", 470.000, 171.245], ["M9", 470.000, 175.245], ["M9", 470.000, 179.245],
-  ["M9", 470.000, 207.245], ["M9", 470.000, 211.245], ["M9", 470.000, 215.245], ["M9", 470.000, 219.245],
-  ["M9", 470.000, 247.245], ["M9", 470.000, 251.245], ["M9", 470.000, 255.245], ["M9", 470.000, 259.245],
-  ["M9", 510.000, 7.245], ["M9", 510.000, 11.245], ["M9", 510.000, 15.245], ["M9", 510.000, 19.245],
-  ["M9", 510.000, 47.245], ["M9", 510.000, 51.245], ["M9", 510.000, 55.245], ["M9", 510.000, 59.245],
-  ["M9", 510.000, 87.245], ["M9", 510.000, 91.245], ["M9", 510.000, 95.245], ["M9", 510.000, 99.245],
-  ["M9", 510.000, 127.245], ["M9", 510.000, 131.245], ["M9", 510.000, 135.245], ["M9", 510.000, 139.245],
-  ["M9", 510.000, 167.245], ["M9", 510.000, 171.245], ["M9", 510.000, 175.245], ["M9", 510.000, 179.245],
-  ["M9", 510.000, 207.245], ["M9", 510.000, 211.245], ["M9", 510.000, 215.245], ["M9", 510.000, 219.245],
-  ["M9", 510.000, 247.245], ["M9", 510.000, 251.245], ["M9", 510.000, 255.245], ["M9", 510.000, 259.245],
-  ["M9", 550.000, 7.245], ["M9", 550.000, 11.245], ["M9", 550.000, 15.245], ["M9", 550.000, 19.245],
-  ["M9", 550.000, 47.245], ["M9", 550.000, 51.245], ["M9", 550.000, 55.245], ["M9", 550.000, 59.245],
-  ["M9", 550.000, 87.245], ["M9", 550.000, 91.245], ["M9", 550.000, 95.245], ["M9", 550.000, 99.245],
-  ["M9", 550.000, 127.245], ["M9", 550.000, 131.245], ["M9", 550.000, 135.245], ["M9", 550.000, 139.245],
-  ["M9", 550.000, 167.245], ["M9", 550.000, 171.245], ["M9", 550.000, 175.245], ["M9", 550.000, 179.245],
-  ["M9", 550.000, 207.245], ["M9", 550.000, 211.245], ["M9", 550.000, 215.245], ["M9", 550.000, 219.245],
-  ["M9", 550.000, 247.245], ["M9", 550.000, 251.245], ["M9", 550.000, 255.245], ["M9", 550.000, 259.245],
-  ["M9", 590.000, 7.245], ["M9", 590.000, 11.245], ["M9", 590.000, 15.245], ["M9", 590.000, 19.245],
-  ["M9", 590.000, 47.245], ["M9", 590.000, 51.245], ["M9", 590.000, 55.245], ["M9", 590.000, 59.245],
-  ["M9", 590.000, 87.245], ["M9", 590.000, 91.245], ["M9", 590.000, 95.245], ["M9", 590.000, 99.245],
-  ["M9", 590.000, 127.245], ["M9", 590.000, 131.245], ["M9", 590.000, 135.245], ["M9", 590.000, 139.245],
-  ["M9", 590.000, 167.245], ["M9", 590.000, 171.245], ["M9", 590.000, 175.245], ["M9", 590.000, 179.245],
-  ["M9", 590.000, 207.245], ["M9", 590.000, 211.245], ["M9", 590.000, 215.245], ["M9", 590.000, 219.245],
-  ["M9", 590.000, 247.245], ["M9", 590.000, 251.245], ["M9", 590.000, 255.245], ["M9", 590.000, 259.245],
-  ["M9", 630.000, 7.245], ["M9", 630.000, 11.245], ["M9", 630.000, 15.245], ["M9", 630.000, 19.245],
-  ["M9", 630.000, 47.245], ["M9", 630.000, 51.245], ["M9", 630.000, 55.245], ["M9", 630.000, 59.245],
-  ["M9", 630.000, 87.245], ["M9", 630.000, 91.245], ["M9", 630.000, 95.245], ["M9", 630.000, 99.245],
-  ["M9", 630.000, 127.245], ["M9", 630.000, 131.245], ["M9", 630.000, 135.245], ["M9", 630.000, 139.245],
-  ["M9", 630.000, 167.245], ["M9", 630.000, 171.245], ["M9", 630.000, 175.245], ["M9", 630.000, 179.245],
-  ["M9", 630.000, 207.245], ["M9", 630.000, 211.245], ["M9", 630.000, 215.245], ["M9", 630.000, 219.245],
-  ["M9", 630.000, 247.245], ["M9", 630.000, 251.245], ["M9", 630.000, 255.245], ["M9", 630.000, 259.245],
-  ["M9", 670.000, 7.245], ["M9", 670.000, 11.245], ["M9", 670.000, 15.245], ["M9", 670.000, 19.245],
-  ["M9", 670.000, 47.245], ["M9", 670.000, 51.245], ["M9", 670.000, 55.245], ["M9", 670.000, 59.245],
-  ["M9", 670.000, 87.245], ["M9", 670.000, 91.245], ["M9", 670.000, 95.245], ["M9", 670.000, 99.245],
-  ["M9", 670.000, 127.245], ["M9", 670.000, 131.245], ["M9", 670.000, 135.245], ["M9", 670.000, 139.245],
-  ["M9", 670.000, 167.245], ["M9", 670.000, 171.245], ["M9", 670.000, 175.245], ["M9", 670.000, 179.245],
-  ["M9", 670.000, 207.245], ["M9", 670.000, 211.245], ["M9", 670.000, 215.245], ["M9", 670.000, 219.245],
-  ["M9", 670.000, 247.245], ["M9", 670.000, 251.245], ["M9", 670.000, 255.245], ["M9", 670.000, 259.245],
+  ["M9", 30.000, 16.310], ["M9", 30.000, 20.310], ["M9", 30.000, 24.310], ["M9", 30.000, 28.310],
+  ["M9", 30.000, 56.310], ["M9", 30.000, 60.310], ["M9", 30.000, 64.310], ["M9", 30.000, 68.310],
+  ["M9", 30.000, 96.310], ["M9", 30.000, 100.310], ["M9", 30.000, 104.310], ["M9", 30.000, 108.310],
+  ["M9", 30.000, 136.310], ["M9", 30.000, 140.310], ["M9", 30.000, 144.310], ["M9", 30.000, 148.310],
+  ["M9", 30.000, 176.310], ["M9", 30.000, 180.310], ["M9", 30.000, 184.310], ["M9", 30.000, 188.310],
+  ["M9", 30.000, 216.310], ["M9", 30.000, 220.310], ["M9", 30.000, 224.310], ["M9", 30.000, 228.310],
+  ["M9", 70.000, 16.310], ["M9", 70.000, 20.310], ["M9", 70.000, 24.310], ["M9", 70.000, 28.310],
+  ["M9", 70.000, 56.310], ["M9", 70.000, 60.310], ["M9", 70.000, 64.310], ["M9", 70.000, 68.310],
+  ["M9", 70.000, 96.310], ["M9", 70.000, 100.310], ["M9", 70.000, 104.310], ["M9", 70.000, 108.310],
+  ["M9", 70.000, 136.310], ["M9", 70.000, 140.310], ["M9", 70.000, 144.310], ["M9", 70.000, 148.310],
+  ["M9", 70.000, 176.310], ["M9", 70.000, 180.310], ["M9", 70.000, 184.310], ["M9", 70.000, 188.310],
+  ["M9", 70.000, 216.310], ["M9", 70.000, 220.310], ["M9", 70.000, 224.310], ["M9", 70.000, 228.310],
+  ["M9", 110.000, 16.310], ["M9", 110.000, 20.310], ["M9", 110.000, 24.310], ["M9", 110.000, 28.310],
+  ["M9", 110.000, 56.310], ["M9", 110.000, 60.310], ["M9", 110.000, 64.310], ["M9", 110.000, 68.310],
+  ["M9", 110.000, 96.310], ["M9", 110.000, 100.310], ["M9", 110.000, 104.310], ["M9", 110.000, 108.310],
+  ["M9", 110.000, 136.310], ["M9", 110.000, 140.310], ["M9", 110.000, 144.310], ["M9", 110.000, 148.310],
+  ["M9", 110.000, 176.310], ["M9", 110.000, 180.310], ["M9", 110.000, 184.310], ["M9", 110.000, 188.310],
+  ["M9", 110.000, 216.310], ["M9", 110.000, 220.310], ["M9", 110.000, 224.310], ["M9", 110.000, 228.310],
+  ["M9", 150.000, 16.310], ["M9", 150.000, 20.310], ["M9", 150.000, 24.310], ["M9", 150.000, 28.310],
+  ["M9", 150.000, 56.310], ["M9", 150.000, 60.310], ["M9", 150.000, 64.310], ["M9", 150.000, 68.310],
+  ["M9", 150.000, 96.310], ["M9", 150.000, 100.310], ["M9", 150.000, 104.310], ["M9", 150.000, 108.310],
+  ["M9", 150.000, 136.310], ["M9", 150.000, 140.310], ["M9", 150.000, 144.310], ["M9", 150.000, 148.310],
+  ["M9", 150.000, 176.310], ["M9", 150.000, 180.310], ["M9", 150.000, 184.310], ["M9", 150.000, 188.310],
+  ["M9", 150.000, 216.310], ["M9", 150.000, 220.310], ["M9", 150.000, 224.310], ["M9", 150.000, 228.310],
+  ["M9", 190.000, 16.310], ["M9", 190.000, 20.310], ["M9", 190.000, 24.310], ["M9", 190.000, 28.310],
+  ["M9", 190.000, 56.310], ["M9", 190.000, 60.310], ["M9", 190.000, 64.310], ["M9", 190.000, 68.310],
+  ["M9", 190.000, 96.310], ["M9", 190.000, 100.310], ["M9", 190.000, 104.310], ["M9", 190.000, 108.310],
+  ["M9", 190.000, 136.310], ["M9", 190.000, 140.310], ["M9", 190.000, 144.310], ["M9", 190.000, 148.310],
+  ["M9", 190.000, 176.310], ["M9", 190.000, 180.310], ["M9", 190.000, 184.310], ["M9", 190.000, 188.310],
+  ["M9", 190.000, 216.310], ["M9", 190.000, 220.310], ["M9", 190.000, 224.310], ["M9", 190.000, 228.310],
+  ["M9", 230.000, 16.310], ["M9", 230.000, 20.310], ["M9", 230.000, 24.310], ["M9", 230.000, 28.310],
+  ["M9", 230.000, 56.310], ["M9", 230.000, 60.310], ["M9", 230.000, 64.310], ["M9", 230.000, 68.310],
+  ["M9", 230.000, 96.310], ["M9", 230.000, 100.310], ["M9", 230.000, 104.310], ["M9", 230.000, 108.310],
+  ["M9", 230.000, 136.310], ["M9", 230.000, 140.310], ["M9", 230.000, 144.310], ["M9", 230.000, 148.310],
+  ["M9", 230.000, 176.310], ["M9", 230.000, 180.310], ["M9", 230.000, 184.310], ["M9", 230.000, 188.310],
+  ["M9", 230.000, 216.310], ["M9", 230.000, 220.310], ["M9", 230.000, 224.310], ["M9", 230.000, 228.310],
+  ["M9", 270.000, 16.310], ["M9", 270.000, 20.310], ["M9", 270.000, 24.310], ["M9", 270.000, 28.310],
+  ["M9", 270.000, 56.310], ["M9", 270.000, 60.310], ["M9", 270.000, 64.310], ["M9", 270.000, 68.310],
+  ["M9", 270.000, 96.310], ["M9", 270.000, 100.310], ["M9", 270.000, 104.310], ["M9", 270.000, 108.310],
+  ["M9", 270.000, 136.310], ["M9", 270.000, 140.310], ["M9", 270.000, 144.310], ["M9", 270.000, 148.310],
+  ["M9", 270.000, 176.310], ["M9", 270.000, 180.310], ["M9", 270.000, 184.310], ["M9", 270.000, 188.310],
+  ["M9", 270.000, 216.310], ["M9", 270.000, 220.310], ["M9", 270.000, 224.310], ["M9", 270.000, 228.310],
+  ["M9", 310.000, 16.310], ["M9", 310.000, 20.310], ["M9", 310.000, 24.310], ["M9", 310.000, 28.310],
+  ["M9", 310.000, 56.310], ["M9", 310.000, 60.310], ["M9", 310.000, 64.310], ["M9", 310.000, 68.310],
+  ["M9", 310.000, 96.310], ["M9", 310.000, 100.310], ["M9", 310.000, 104.310], ["M9", 310.000, 108.310],
+  ["M9", 310.000, 136.310], ["M9", 310.000, 140.310], ["M9", 310.000, 144.310], ["M9", 310.000, 148.310],
+  ["M9", 310.000, 176.310], ["M9", 310.000, 180.310], ["M9", 310.000, 184.310], ["M9", 310.000, 188.310],
+  ["M9", 310.000, 216.310], ["M9", 310.000, 220.310], ["M9", 310.000, 224.310], ["M9", 310.000, 228.310],
+  ["M9", 350.000, 16.310], ["M9", 350.000, 20.310], ["M9", 350.000, 24.310], ["M9", 350.000, 28.310],
+  ["M9", 350.000, 56.310], ["M9", 350.000, 60.310], ["M9", 350.000, 64.310], ["M9", 350.000, 68.310],
+  ["M9", 350.000, 96.310], ["M9", 350.000, 100.310], ["M9", 350.000, 104.310], ["M9", 350.000, 108.310],
+  ["M9", 350.000, 136.310], ["M9", 350.000, 140.310], ["M9", 350.000, 144.310], ["M9", 350.000, 148.310],
+  ["M9", 350.000, 176.310], ["M9", 350.000, 180.310], ["M9", 350.000, 184.310], ["M9", 350.000, 188.310],
+  ["M9", 350.000, 216.310], ["M9", 350.000, 220.310], ["M9", 350.000, 224.310], ["M9", 350.000, 228.310],
+  ["M9", 390.000, 16.310], ["M9", 390.000, 20.310], ["M9", 390.000, 24.310], ["M9", 390.000, 28.310],
+  ["M9", 390.000, 56.310], ["M9", 390.000, 60.310], ["M9", 390.000, 64.310], ["M9", 390.000, 68.310],
+  ["M9", 390.000, 96.310], ["M9", 390.000, 100.310], ["M9", 390.000, 104.310], ["M9", 390.000, 108.310],
+  ["M9", 390.000, 136.310], ["M9", 390.000, 140.310], ["M9", 390.000, 144.310], ["M9", 390.000, 148.310],
+  ["M9", 390.000, 176.310], ["M9", 390.000, 180.310], ["M9", 390.000, 184.310], ["M9", 390.000, 188.310],
+  ["M9", 390.000, 216.310], ["M9", 390.000, 220.310], ["M9", 390.000, 224.310], ["M9", 390.000, 228.310],
+  ["M9", 430.000, 16.310], ["M9", 430.000, 20.310], ["M9", 430.000, 24.310], ["M9", 430.000, 28.310],
+  ["M9", 430.000, 56.310], ["M9", 430.000, 60.310], ["M9", 430.000, 64.310], ["M9", 430.000, 68.310],
+  ["M9", 430.000, 96.310], ["M9", 430.000, 100.310], ["M9", 430.000, 104.310], ["M9", 430.000, 108.310],
+  ["M9", 430.000, 136.310], ["M9", 430.000, 140.310], ["M9", 430.000, 144.310], ["M9", 430.000, 148.310],
+  ["M9", 430.000, 176.310], ["M9", 430.000, 180.310], ["M9", 430.000, 184.310], ["M9", 430.000, 188.310],
+  ["M9", 430.000, 216.310], ["M9", 430.000, 220.310], ["M9", 430.000, 224.310], ["M9", 430.000, 228.310],
+  ["M9", 470.000, 16.310], ["M9", 470.000, 20.310], ["M9", 470.000, 24.310], ["M9", 470.000, 28.310],
+  ["M9", 470.000, 56.310], ["M9", 470.000, 60.310], ["M9", 470.000, 64.310], ["M9", 470.000, 68.310],
+  ["M9", 470.000, 96.310], ["M9", 470.000, 100.310], ["M9", 470.000, 104.310], ["M9", 470.000, 108.310],
+  ["M9", 470.000, 136.310], ["M9", 470.000, 140.310], ["M9", 470.000, 144.310], ["M9", 470.000, 148.310],
+  ["M9", 470.000, 176.310], ["M9", 470.000, 180.310], ["M9", 470.000, 184.310], ["M9", 470.000, 188.310],
+  ["M9", 470.000, 216.310], ["M9", 470.000, 220.310], ["M9", 470.000, 224.310], ["M9", 470.000, 228.310],
+  ["M9", 510.000, 16.310], ["M9", 510.000, 20.310], ["M9", 510.000, 24.310], ["M9", 510.000, 28.310],
+  ["M9", 510.000, 56.310], ["M9", 510.000, 60.310], ["M9", 510.000, 64.310], ["M9", 510.000, 68.310],
+  ["M9", 510.000, 96.310], ["M9", 510.000, 100.310], ["M9", 510.000, 104.310], ["M9", 510.000, 108.310],
+  ["M9", 510.000, 136.310], ["M9", 510.000, 140.310], ["M9", 510.000, 144.310], ["M9", 510.000, 148.310],
+  ["M9", 510.000, 176.310], ["M9", 510.000, 180.310], ["M9", 510.000, 184.310], ["M9", 510.000, 188.310],
+  ["M9", 510.000, 216.310], ["M9", 510.000, 220.310], ["M9", 510.000, 224.310], ["M9", 510.000, 228.310],
+  ["M9", 550.000, 16.310], ["M9", 550.000, 20.310], ["M9", 550.000, 24.310], ["M9", 550.000, 28.310],
+  ["M9", 550.000, 56.310], ["M9", 550.000, 60.310], ["M9", 550.000, 64.310], ["M9", 550.000, 68.310],
+  ["M9", 550.000, 96.310], ["M9", 550.000, 100.310], ["M9", 550.000, 104.310], ["M9", 550.000, 108.310],
+  ["M9", 550.000, 136.310], ["M9", 550.000, 140.310], ["M9", 550.000, 144.310], ["M9", 550.000, 148.310],
+  ["M9", 550.000, 176.310], ["M9", 550.000, 180.310], ["M9", 550.000, 184.310], ["M9", 550.000, 188.310],
+  ["M9", 550.000, 216.310], ["M9", 550.000, 220.310], ["M9", 550.000, 224.310], ["M9", 550.000, 228.310],
+  ["M9", 590.000, 16.310], ["M9", 590.000, 20.310], ["M9", 590.000, 24.310], ["M9", 590.000, 28.310],
+  ["M9", 590.000, 56.310], ["M9", 590.000, 60.310], ["M9", 590.000, 64.310], ["M9", 590.000, 68.310],
+  ["M9", 590.000, 96.310], ["M9", 590.000, 100.310], ["M9", 590.000, 104.310], ["M9", 590.000, 108.310],
+  ["M9", 590.000, 136.310], ["M9", 590.000, 140.310], ["M9", 590.000, 144.310], ["M9", 590.000, 148.310],
+  ["M9", 590.000, 176.310], ["M9", 590.000, 180.310], ["M9", 590.000, 184.310], ["M9", 590.000, 188.310],
+  ["M9", 590.000, 216.310], ["M9", 590.000, 220.310], ["M9", 590.000, 224.310], ["M9", 590.000, 228.310],
+  ["M9", 630.000, 16.310], ["M9", 630.000, 20.310], ["M9", 630.000, 24.310], ["M9", 630.000, 28.310],
+  ["M9", 630.000, 56.310], ["M9", 630.000, 60.310], ["M9", 630.000, 64.310], ["M9", 630.000, 68.310],
+  ["M9", 630.000, 96.310], ["M9", 630.000, 100.310], ["M9", 630.000, 104.310], ["M9", 630.000, 108.310],
+  ["M9", 630.000, 136.310], ["M9", 630.000, 140.310], ["M9", 630.000, 144.310], ["M9", 630.000, 148.310],
+  ["M9", 630.000, 176.310], ["M9", 630.000, 180.310], ["M9", 630.000, 184.310], ["M9", 630.000, 188.310],
+  ["M9", 630.000, 216.310], ["M9", 630.000, 220.310], ["M9", 630.000, 224.310], ["M9", 630.000, 228.310],
+  ["M9", 670.000, 16.310], ["M9", 670.000, 20.310], ["M9", 670.000, 24.310], ["M9", 670.000, 28.310],
+  ["M9", 670.000, 56.310], ["M9", 670.000, 60.310], ["M9", 670.000, 64.310], ["M9", 670.000, 68.310],
+  ["M9", 670.000, 96.310], ["M9", 670.000, 100.310], ["M9", 670.000, 104.310], ["M9", 670.000, 108.310],
+  ["M9", 670.000, 136.310], ["M9", 670.000, 140.310], ["M9", 670.000, 144.310], ["M9", 670.000, 148.310],
+  ["M9", 670.000, 176.310], ["M9", 670.000, 180.310], ["M9", 670.000, 184.310], ["M9", 670.000, 188.310],
+  ["M9", 670.000, 216.310], ["M9", 670.000, 220.310], ["M9", 670.000, 224.310], ["M9", 670.000, 228.310],
+  ["M9", 710.000, 16.310], ["M9", 710.000, 20.310], ["M9", 710.000, 24.310], ["M9", 710.000, 28.310],
+  ["M9", 710.000, 56.310], ["M9", 710.000, 60.310], ["M9", 710.000, 64.310], ["M9", 710.000, 68.310],
+  ["M9", 710.000, 96.310], ["M9", 710.000, 100.310], ["M9", 710.000, 104.310], ["M9", 710.000, 108.310],
+  ["M9", 710.000, 136.310], ["M9", 710.000, 140.310], ["M9", 710.000, 144.310], ["M9", 710.000, 148.310],
+  ["M9", 710.000, 176.310], ["M9", 710.000, 180.310], ["M9", 710.000, 184.310], ["M9", 710.000, 188.310],
+  ["M9", 710.000, 216.310], ["M9", 710.000, 220.310], ["M9", 710.000, 224.310], ["M9", 710.000, 228.310],
 ]
 sources.VSS = [
-  ["M9", 10.000, 7.245], ["M9", 10.000, 11.245], ["M9", 10.000, 15.245], ["M9", 10.000, 19.245],
-  ["M9", 10.000, 47.245], ["M9", 10.000, 51.245], ["M9", 10.000, 55.245], ["M9", 10.000, 59.245],
-  ["M9", 10.000, 87.245], ["M9", 10.000, 91.245], ["M9", 10.000, 95.245], ["M9", 10.000, 99.245],
-  ["M9", 10.000, 127.245], ["M9", 10.000, 131.245], ["M9", 10.000, 135.245], ["M9", 10.000, 139.245],
-  ["M9", 10.000, 167.245], ["M9", 10.000, 171.245], ["M9", 10.000, 175.245], ["M9", 10.000, 179.245],
-  ["M9", 10.000, 207.245], ["M9", 10.000, 211.245], ["M9", 10.000, 215.245], ["M9", 10.000, 219.245],
-  ["M9", 10.000, 247.245], ["M9", 10.000, 251.245], ["M9", 10.000, 255.245], ["M9", 10.000, 259.245],
-  ["M9", 50.000, 7.245], ["M9", 50.000, 11.245], ["M9", 50.000, 15.245], ["M9", 50.000, 19.245],
-  ["M9", 50.000, 47.245], ["M9", 50.000, 51.245], ["M9", 50.000, 55.245], ["M9", 50.000, 59.245],
-  ["M9", 50.000, 87.245], ["M9", 50.000, 91.245], ["M9", 50.000, 95.245], ["M9", 50.000, 99.245],
-  ["M9", 50.000, 127.245], ["M9", 50.000, 131.245], ["M9", 50.000, 135.245], ["M9", 50.000, 139.245],
-  ["M9", 50.000, 167.245], ["M9", 50.000, 171.245], ["M9", 50.000, 175.245], ["M9", 50.000, 179.245],
-  ["M9", 50.000, 207.245], ["M9", 50.000, 211.245], ["M9", 50.000, 215.245], ["M9", 50.000, 219.245],
-  ["M9", 50.000, 247.245], ["M9", 50.000, 251.245], ["M9", 50.000, 255.245], ["M9", 50.000, 259.245],
-  ["M9", 90.000, 7.245], ["M9", 90.000, 11.245], ["M9", 90.000, 15.245], ["M9", 90.000, 19.245],
-  ["M9", 90.000, 47.245], ["M9", 90.000, 51.245], ["M9", 90.000, 55.245], ["M9", 90.000, 59.245],
-  ["M9", 90.000, 87.245], ["M9", 90.000, 91.245], ["M9", 90.000, 95.245], ["M9", 90.000, 99.245],
-  ["M9", 90.000, 127.245], ["M9", 90.000, 131.245], ["M9", 90.000, 135.245], ["M9", 90.000, 139.245],
-  ["M9", 90.000, 167.245], ["M9", 90.000, 171.245], ["M9", 90.000, 175.245], ["M9", 90.000, 179.245],
-  ["M9", 90.000, 207.245], ["M9", 90.000, 211.245], ["M9", 90.000, 215.245], ["M9", 90.000, 219.245],
-  ["M9", 90.000, 247.245], ["M9", 90.000, 251.245], ["M9", 90.000, 255.245], ["M9", 90.000, 259.245],
-  ["M9", 130.000, 7.245], ["M9", 130.000, 11.245], ["M9", 130.000, 15.245], ["M9", 130.000, 19.245],
-  ["M9", 130.000, 47.245], ["M9", 130.000, 51.245], ["M9", 130.000, 55.245], ["M9", 130.000, 59.245],
-  ["M9", 130.000, 87.245], ["M9", 130.000, 91.245], ["M9", 130.000, 95.245], ["M9", 130.000, 99.245],
-  ["M9", 130.000, 127.245], ["M9", 130.000, 131.245], ["M9", 130.000, 135.245], ["M9", 130.000, 139.245],
-  ["M9", 130.000, 167.245], ["M9", 130.000, 171.245], ["M9", 130.000, 175.245], ["M9", 130.000, 179.245],
-  ["M9", 130.000, 207.245], ["M9", 130.000, 211.245], ["M9", 130.000, 215.245], ["M9", 130.000, 219.245],
-  ["M9", 130.000, 247.245], ["M9", 130.000, 251.245], ["M9", 130.000, 255.245], ["M9", 130.000, 259.245],
-  ["M9", 170.000, 7.245], ["M9", 170.000, 11.245], ["M9", 170.000, 15.245], ["M9", 170.000, 19.245],
-  ["M9", 170.000, 47.245], ["M9", 170.000, 51.245], ["M9", 170.000, 55.245], ["M9", 170.000, 59.245],
-  ["M9", 170.000, 87.245], ["M9", 170.000, 91.245], ["M9", 170.000, 95.245], ["M9", 170.000, 99.245],
-  ["M9", 170.000, 127.245], ["M9", 170.000, 131.245], ["M9", 170.000, 135.245], ["M9", 170.000, 139.245],
-  ["M9", 170.000, 167.245], ["M9", 170.000, 171.245], ["M9", 170.000, 175.245], ["M9", 170.000, 179.245],
-  ["M9", 170.000, 207.245], ["M9", 170.000, 211.245], ["M9", 170.000, 215.245], ["M9", 170.000, 219.245],
-  ["M9", 170.000, 247.245], ["M9", 170.000, 251.245], ["M9", 170.000, 255.245], ["M9", 170.000, 259.245],
-  ["M9", 210.000, 7.245], ["M9", 210.000, 11.245], ["M9", 210.000, 15.245], ["M9", 210.000, 19.245],
-  ["M9", 210.000, 47.245], ["M9", 210.000, 51.245], ["M9", 210.000, 55.245], ["M9", 210.000, 59.245],
-  ["M9", 210.000, 87.245], ["M9", 210.000, 91.245], ["M9", 210.000, 95.245], ["M9", 210.000, 99.245],
-  ["M9", 210.000, 127.245], ["M9", 210.000, 131.245], ["M9", 210.000, 135.245], ["M9", 210.000, 139.245],
-  ["M9", 210.000, 167.245], ["M9", 210.000, 171.245], ["M9", 210.000, 175.245], ["M9", 210.000, 179.245],
-  ["M9", 210.000, 207.245], ["M9", 210.000, 211.245], ["M9", 210.000, 215.245], ["M9", 210.000, 219.245],
-  ["M9", 210.000, 247.245], ["M9", 210.000, 251.245], ["M9", 210.000, 255.245], ["M9", 210.000, 259.245],
-  ["M9", 250.000, 7.245], ["M9", 250.000, 11.245], ["M9", 250.000, 15.245], ["M9", 250.000, 19.245],
-  ["M9", 250.000, 47.245], ["M9", 250.000, 51.245], ["M9", 250.000, 55.245], ["M9", 250.000, 59.245],
-  ["M9", 250.000, 87.245], ["M9", 250.000, 91.245], ["M9", 250.000, 95.245], ["M9", 250.000, 99.245],
-  ["M9", 250.000, 127.245], ["M9", 250.000, 131.245], ["M9", 250.000, 135.245], ["M9", 250.000, 139.245],
-  ["M9", 250.000, 167.245], ["M9", 250.000, 171.245], ["M9", 250.000, 175.245], ["M9", 250.000, 179.245],
-  ["M9", 250.000, 207.245], ["M9", 250.000, 211.245], ["M9", 250.000, 215.245], ["M9", 250.000, 219.245],
-  ["M9", 250.000, 247.245], ["M9", 250.000, 251.245], ["M9", 250.000, 255.245], ["M9", 250.000, 259.245],
-  ["M9", 290.000, 7.245], ["M9", 290.000, 11.245], ["M9", 290.000, 15.245], ["M9", 290.000, 19.245],
-  ["M9", 290.000, 47.245], ["M9", 290.000, 51.245], ["M9", 290.000, 55.245], ["M9", 290.000, 59.245],
-  ["M9", 290.000, 87.245], ["M9", 290.000, 91.245], ["M9", 290.000, 95.245], ["M9", 290.000, 99.245],
-  ["M9", 290.000, 127.245], ["M9", 290.000, 131.245], ["M9", 290.000, 135.245], ["M9", 290.000, 139.245],
-  ["M9", 290.000, 167.245], ["M9", 290.000, 171.245], ["M9", 290.000, 175.245], ["M9", 290.000, 179.245],
-  ["M9", 290.000, 207.245], ["M9", 290.000, 211.245], ["M9", 290.000, 215.245], ["M9", 290.000, 219.245],
-  ["M9", 290.000, 247.245], ["M9", 290.000, 251.245], ["M9", 290.000, 255.245], ["M9", 290.000, 259.245],
-  ["M9", 330.000, 7.245], ["M9", 330.000, 11.245], ["M9", 330.000, 15.245], ["M9", 330.000, 19.245],
-  ["M9", 330.000, 47.245], ["M9", 330.000, 51.245], ["M9", 330.000, 55.245], ["M9", 330.000, 59.245],
-  ["M9", 330.000, 87.245], ["M9", 330.000, 91.245], ["M9", 330.000, 95.245], ["M9", 330.000, 99.245],
-  ["M9", 330.000, 127.245], ["M9", 330.000, 131.245], ["M9", 330.000, 135.245], ["M9", 330.000, 139.245],
-  ["M9", 330.000, 167.245], ["M9", 330.000, 171.245], ["M9", 330.000, 175.245], ["M9", 330.000, 179.245],
-  ["M9", 330.000, 207.245], ["M9", 330.000, 211.245], ["M9", 330.000, 215.245], ["M9", 330.000, 219.245],
-  ["M9", 330.000, 247.245], ["M9", 330.000, 251.245], ["M9", 330.000, 255.245], ["M9", 330.000, 259.245],
-  ["M9", 370.000, 7.245], ["M9", 370.000, 11.245], ["M9", 370.000, 15.245], ["M9", 370.000, 19.245],
-  ["M9", 370.000, 47.245], ["M9", 370.000, 51.245], ["M9", 370.000, 55.245], ["M9", 370.000, 59.245],
-  ["M9", 370.000, 87.245], ["M9", 370.000, 91.245], ["M9", 370.000, 95.245], ["M9", 370.000, 99.245],
-  ["M9", 370.000, 127.245], ["M9", 370.000, 131.245], ["M9", 370.000, 135.245], ["M9", 370.000, 139.245],
-  ["M9", 370.000, 167.245], ["M9", 370.000, 171.245], ["M9", 370.000, 175.245], ["M9", 370.000, 179.245],
-  ["M9", 370.000, 207.245], ["M9", 370.000, 211.245], ["M9", 370.000, 215.245], ["M9", 370.000, 219.245],
-  ["M9", 370.000, 247.245], ["M9", 370.000, 251.245], ["M9", 370.000, 255.245], ["M9", 370.000, 259.245],
-  ["M9", 410.000, 7.245], ["M9", 410.000, 11.245], ["M9", 410.000, 15.245], ["M9", 410.000, 19.245],
-  ["M9", 410.000, 47.245], ["M9", 410.000, 51.245], ["M9", 410.000, 55.245], ["M9", 410.000, 59.245],
-  ["M9", 410.000, 87.245], ["M9", 410.000, 91.245], ["M9", 410.000, 95.245], ["M9", 410.000, 99.245],
-  ["M9", 410.000, 127.245], ["M9", 410.000, 131.245], ["M9", 410.000, 135.245], ["M9", 410.000, 139.245],
-  ["M9", 410.000, 167.245], ["M9", 410.000, 171.245], ["M9", 410.000, 175.245], ["M9", 410.000, 179.245],
-  ["M9", 410.000, 207.245], ["M9", 410.000, 211.245], ["M9", 410.000, 215.245], ["M9", 410.000, 219.245],
-  ["M9", 410.000, 247.245], ["M9", 410.000, 251.245], ["M9", 410.000, 255.245], ["M9", 410.000, 259.245],
-  ["M9", 450.000, 7.245], ["M9", 450.000, 11.245], ["M9", 450.000, 15.245], ["M9", 450.000, 19.245],
-  ["M9", 450.000, 47.245], ["M9", 450.000, 51.245], ["M9", 450.000, 55.245], ["M9", 450.000, 59.245],
-  ["M9", 450.000, 87.245], ["M9", 450.000, 91.245], ["M9", 450.000, 95.245], ["M9", 450.000, 99.245],
-  ["M9", 450.000, 127.245], ["M9", 450.000, 131.245], ["M9", 450.000, 135.245], ["M9", 450.000, 139.245],
-  ["M9", 450.000, 167.245], ["M9", 450.000, 171.245], ["M9", 450.000, 175.245], ["M9", 450.000, 179.245],
-  ["M9", 450.000, 207.245], ["M9", 450.000, 211.245], ["M9", 450.000, 215.245], ["M9", 450.000, 219.245],
-  ["M9", 450.000, 247.245], ["M9", 450.000, 251.245], ["M9", 450.000, 255.245], ["M9", 450.000, 259.245],
-  ["M9", 490.000, 7.245], ["M9", 490.000, 11.245], ["M9", 490.000, 15.245], ["M9", 490.000, 19.245],
-  ["M9", 490.000, 47.245], ["M9", 490.000, 51.245], ["M9", 490.000, 55.245], ["M9", 490.000, 59.245],
-  ["M9", 490.000, 87.245], ["M9", 490.000, 91.245], ["M9", 490.000, 95.245], ["M9", 490.000, 99.245],
-  ["M9", 490.000, 127.245], ["M9", 490.000, 131.245], ["M9", 490.000, 135.245], ["M9", 490.000, 139.245],
-  ["M9", 490.000, 167.245], ["M9", 490.000, 171.245], ["M9", 490.000, 175.245], ["M9", 490.000, 179.245],
-  ["M9", 490.000, 207.245], ["M9", 490.000, 211.245], ["M9", 490.000, 215.245], ["M9", 490.000, 219.245],
-  ["M9", 490.000, 247.245], ["M9", 490.000, 251.245], ["M9", 490.000, 255.245], ["M9", 490.000, 259.245],
-  ["M9", 530.000, 7.245], ["M9", 530.000, 11.245], ["M9", 530.000, 15.245], ["M9", 530.000, 19.245],
-  ["M9", 530.000, 47.245], ["M9", 530.000, 51.245], ["M9", 530.000, 55.245], ["M9", 530.000, 59.245],
-  ["M9", 530.000, 87.245], ["M9", 530.000, 91.245], ["M9", 530.000, 95.245], ["M9", 530.000, 99.245],
-  ["M9", 530.000, 127.245], ["M9", 530.000, 131.245], ["M9", 530.000, 135.245], ["M9", 530.000, 139.245],
-  ["M9", 530.000, 167.245], ["M9", 530.000, 171.245], ["M9", 530.000, 175.245], ["M9", 530.000, 179.245],
-  ["M9", 530.000, 207.245], ["M9", 530.000, 211.245], ["M9", 530.000, 215.245], ["M9", 530.000, 219.245],
-  ["M9", 530.000, 247.245], ["M9", 530.000, 251.245], ["M9", 530.000, 255.245], ["M9", 530.000, 259.245],
-  ["M9", 570.000, 7.245], ["M9", 570.000, 11.245], ["M9", 570.000, 15.245], ["M9", 570.000, 19.245],
-  ["M9", 570.000, 47.245], ["M9", 570.000, 51.245], ["M9", 570.000, 55.245], ["M9", 570.000, 59.245],
-  ["M9", 570.000, 87.245], ["M9", 570.000, 91.245], ["M9", 570.000, 95.245], ["M9", 570.000, 99.245],
-  ["M9", 570.000, 127.245], ["M9", 570.000, 131.245], ["M9", 570.000, 135.245], ["M9", 570.000, 139.245],
-  ["M9", 570.000, 167.245], ["M9", 570.000, 171.245], ["M9", 570.000, 175.245], ["M9", 570.000, 179.245],
-  ["M9", 570.000, 207.245], ["M9", 570.000, 211.245], ["M9", 570.000, 215.245], ["M9", 570.000, 219.245],
-  ["M9", 570.000, 247.245], ["M9", 570.000, 251.245], ["M9", 570.000, 255.245], ["M9", 570.000, 259.245],
-  ["M9", 610.000, 7.245], ["M9", 610.000, 11.245], ["M9", 610.000, 15.245], ["M9", 610.000, 19.245],
-  ["M9", 610.000, 47.245], ["M9", 610.000, 51.245], ["M9", 610.000, 55.245], ["M9", 610.000, 59.245],
-  ["M9", 610.000, 87.245], ["M9", 610.000, 91.245], ["M9", 610.000, 95.245], ["M9", 610.000, 99.245],
-  ["M9", 610.000, 127.245], ["M9", 610.000, 131.245], ["M9", 610.000, 135.245], ["M9", 610.000, 139.245],
-  ["M9", 610.000, 167.245], ["M9", 610.000, 171.245], ["M9", 610.000, 175.245], ["M9", 610.000, 179.245],
-  ["M9", 610.000, 207.245], ["M9", 610.000, 211.245], ["M9", 610.000, 215.245], ["M9", 610.000, 219.245],
-  ["M9", 610.000, 247.245], ["M9", 610.000, 251.245], ["M9", 610.000, 255.245], ["M9", 610.000, 259.245],
-  ["M9", 650.000, 7.245], ["M9", 650.000, 11.245], ["M9", 650.000, 15.245], ["M9", 650.000, 19.245],
-  ["M9", 650.000, 47.245], ["M9", 650.000, 51.245], ["M9", 650.000, 55.245], ["M9", 650.000, 59.245],
-  ["M9", 650.000, 87.245], ["M9", 650.000, 91.245], ["M9", 650.000, 95.245], ["M9", 650.000, 99.245],
-  ["M9", 650.000, 127.245], ["M9", 650.000, 131.245], ["M9", 650.000, 135.245], ["M9", 650.000, 139.245],
-  ["M9", 650.000, 167.245], ["M9", 650.000, 171.245], ["M9", 650.000, 175.245], ["M9", 650.000, 179.245],
-  ["M9", 650.000, 207.245], ["M9", 650.000, 211.245], ["M9", 650.000, 215.245], ["M9", 650.000, 219.245],
-  ["M9", 650.000, 247.245], ["M9", 650.000, 251.245], ["M9", 650.000, 255.245], ["M9", 650.000, 259.245],
-  ["M9", 690.000, 7.245], ["M9", 690.000, 11.245], ["M9", 690.000, 15.245], ["M9", 690.000, 19.245],
-  ["M9", 690.000, 47.245], ["M9", 690.000, 51.245], ["M9", 690.000, 55.245], ["M9", 690.000, 59.245],
-  ["M9", 690.000, 87.245], ["M9", 690.000, 91.245], ["M9", 690.000, 95.245], ["M9", 690.000, 99.245],
-  ["M9", 690.000, 127.245], ["M9", 690.000, 131.245], ["M9", 690.000, 135.245], ["M9", 690.000, 139.245],
-  ["M9", 690.000, 167.245], ["M9", 690.000, 171.245], ["M9", 690.000, 175.245], ["M9", 690.000, 179.245],
-  ["M9", 690.000, 207.245], ["M9", 690.000, 211.245], ["M9", 690.000, 215.245], ["M9", 690.000, 219.245],
-  ["M9", 690.000, 247.245], ["M9", 690.000, 251.245], ["M9", 690.000, 255.245], ["M9", 690.000, 259.245],
+  ["M9", 10.000, 16.310], ["M9", 10.000, 20.310], ["M9", 10.000, 24.310], ["M9", 10.000, 28.310],
+  ["M9", 10.000, 56.310], ["M9", 10.000, 60.310], ["M9", 10.000, 64.310], ["M9", 10.000, 68.310],
+  ["M9", 10.000, 96.310], ["M9", 10.000, 100.310], ["M9", 10.000, 104.310], ["M9", 10.000, 108.310],
+  ["M9", 10.000, 136.310], ["M9", 10.000, 140.310], ["M9", 10.000, 144.310], ["M9", 10.000, 148.310],
+  ["M9", 10.000, 176.310], ["M9", 10.000, 180.310], ["M9", 10.000, 184.310], ["M9", 10.000, 188.310],
+  ["M9", 10.000, 216.310], ["M9", 10.000, 220.310], ["M9", 10.000, 224.310], ["M9", 10.000, 228.310],
+  ["M9", 50.000, 16.310], ["M9", 50.000, 20.310], ["M9", 50.000, 24.310], ["M9", 50.000, 28.310],
+  ["M9", 50.000, 56.310], ["M9", 50.000, 60.310], ["M9", 50.000, 64.310], ["M9", 50.000, 68.310],
+  ["M9", 50.000, 96.310], ["M9", 50.000, 100.310], ["M9", 50.000, 104.310], ["M9", 50.000, 108.310],
+  ["M9", 50.000, 136.310], ["M9", 50.000, 140.310], ["M9", 50.000, 144.310], ["M9", 50.000, 148.310],
+  ["M9", 50.000, 176.310], ["M9", 50.000, 180.310], ["M9", 50.000, 184.310], ["M9", 50.000, 188.310],
+  ["M9", 50.000, 216.310], ["M9", 50.000, 220.310], ["M9", 50.000, 224.310], ["M9", 50.000, 228.310],
+  ["M9", 90.000, 16.310], ["M9", 90.000, 20.310], ["M9", 90.000, 24.310], ["M9", 90.000, 28.310],
+  ["M9", 90.000, 56.310], ["M9", 90.000, 60.310], ["M9", 90.000, 64.310], ["M9", 90.000, 68.310],
+  ["M9", 90.000, 96.310], ["M9", 90.000, 100.310], ["M9", 90.000, 104.310], ["M9", 90.000, 108.310],
+  ["M9", 90.000, 136.310], ["M9", 90.000, 140.310], ["M9", 90.000, 144.310], ["M9", 90.000, 148.310],
+  ["M9", 90.000, 176.310], ["M9", 90.000, 180.310], ["M9", 90.000, 184.310], ["M9", 90.000, 188.310],
+  ["M9", 90.000, 216.310], ["M9", 90.000, 220.310], ["M9", 90.000, 224.310], ["M9", 90.000, 228.310],
+  ["M9", 130.000, 16.310], ["M9", 130.000, 20.310], ["M9", 130.000, 24.310], ["M9", 130.000, 28.310],
+  ["M9", 130.000, 56.310], ["M9", 130.000, 60.310], ["M9", 130.000, 64.310], ["M9", 130.000, 68.310],
+  ["M9", 130.000, 96.310], ["M9", 130.000, 100.310], ["M9", 130.000, 104.310], ["M9", 130.000, 108.310],
+  ["M9", 130.000, 136.310], ["M9", 130.000, 140.310], ["M9", 130.000, 144.310], ["M9", 130.000, 148.310],
+  ["M9", 130.000, 176.310], ["M9", 130.000, 180.310], ["M9", 130.000, 184.310], ["M9", 130.000, 188.310],
+  ["M9", 130.000, 216.310], ["M9", 130.000, 220.310], ["M9", 130.000, 224.310], ["M9", 130.000, 228.310],
+  ["M9", 170.000, 16.310], ["M9", 170.000, 20.310], ["M9", 170.000, 24.310], ["M9", 170.000, 28.310],
+  ["M9", 170.000, 56.310], ["M9", 170.000, 60.310], ["M9", 170.000, 64.310], ["M9", 170.000, 68.310],
+  ["M9", 170.000, 96.310], ["M9", 170.000, 100.310], ["M9", 170.000, 104.310], ["M9", 170.000, 108.310],
+  ["M9", 170.000, 136.310], ["M9", 170.000, 140.310], ["M9", 170.000, 144.310], ["M9", 170.000, 148.310],
+  ["M9", 170.000, 176.310], ["M9", 170.000, 180.310], ["M9", 170.000, 184.310], ["M9", 170.000, 188.310],
+  ["M9", 170.000, 216.310], ["M9", 170.000, 220.310], ["M9", 170.000, 224.310], ["M9", 170.000, 228.310],
+  ["M9", 210.000, 16.310], ["M9", 210.000, 20.310], ["M9", 210.000, 24.310], ["M9", 210.000, 28.310],
+  ["M9", 210.000, 56.310], ["M9", 210.000, 60.310], ["M9", 210.000, 64.310], ["M9", 210.000, 68.310],
+  ["M9", 210.000, 96.310], ["M9", 210.000, 100.310], ["M9", 210.000, 104.310], ["M9", 210.000, 108.310],
+  ["M9", 210.000, 136.310], ["M9", 210.000, 140.310], ["M9", 210.000, 144.310], ["M9", 210.000, 148.310],
+  ["M9", 210.000, 176.310], ["M9", 210.000, 180.310], ["M9", 210.000, 184.310], ["M9", 210.000, 188.310],
+  ["M9", 210.000, 216.310], ["M9", 210.000, 220.310], ["M9", 210.000, 224.310], ["M9", 210.000, 228.310],
+  ["M9", 250.000, 16.310], ["M9", 250.000, 20.310], ["M9", 250.000, 24.310], ["M9", 250.000, 28.310],
+  ["M9", 250.000, 56.310], ["M9", 250.000, 60.310], ["M9", 250.000, 64.310], ["M9", 250.000, 68.310],
+  ["M9", 250.000, 96.310], ["M9", 250.000, 100.310], ["M9", 250.000, 104.310], ["M9", 250.000, 108.310],
+  ["M9", 250.000, 136.310], ["M9", 250.000, 140.310], ["M9", 250.000, 144.310], ["M9", 250.000, 148.310],
+  ["M9", 250.000, 176.310], ["M9", 250.000, 180.310], ["M9", 250.000, 184.310], ["M9", 250.000, 188.310],
+  ["M9", 250.000, 216.310], ["M9", 250.000, 220.310], ["M9", 250.000, 224.310], ["M9", 250.000, 228.310],
+  ["M9", 290.000, 16.310], ["M9", 290.000, 20.310], ["M9", 290.000, 24.310], ["M9", 290.000, 28.310],
+  ["M9", 290.000, 56.310], ["M9", 290.000, 60.310], ["M9", 290.000, 64.310], ["M9", 290.000, 68.310],
+  ["M9", 290.000, 96.310], ["M9", 290.000, 100.310], ["M9", 290.000, 104.310], ["M9", 290.000, 108.310],
+  ["M9", 290.000, 136.310], ["M9", 290.000, 140.310], ["M9", 290.000, 144.310], ["M9", 290.000, 148.310],
+  ["M9", 290.000, 176.310], ["M9", 290.000, 180.310], ["M9", 290.000, 184.310], ["M9", 290.000, 188.310],
+  ["M9", 290.000, 216.310], ["M9", 290.000, 220.310], ["M9", 290.000, 224.310], ["M9", 290.000, 228.310],
+  ["M9", 330.000, 16.310], ["M9", 330.000, 20.310], ["M9", 330.000, 24.310], ["M9", 330.000, 28.310],
+  ["M9", 330.000, 56.310], ["M9", 330.000, 60.310], ["M9", 330.000, 64.310], ["M9", 330.000, 68.310],
+  ["M9", 330.000, 96.310], ["M9", 330.000, 100.310], ["M9", 330.000, 104.310], ["M9", 330.000, 108.310],
+  ["M9", 330.000, 136.310], ["M9", 330.000, 140.310], ["M9", 330.000, 144.310], ["M9", 330.000, 148.310],
+  ["M9", 330.000, 176.310], ["M9", 330.000, 180.310], ["M9", 330.000, 184.310], ["M9", 330.000, 188.310],
+  ["M9", 330.000, 216.310], ["M9", 330.000, 220.310], ["M9", 330.000, 224.310], ["M9", 330.000, 228.310],
+  ["M9", 370.000, 16.310], ["M9", 370.000, 20.310], ["M9", 370.000, 24.310], ["M9", 370.000, 28.310],
+  ["M9", 370.000, 56.310], ["M9", 370.000, 60.310], ["M9", 370.000, 64.310], ["M9", 370.000, 68.310],
+  ["M9", 370.000, 96.310], ["M9", 370.000, 100.310], ["M9", 370.000, 104.310], ["M9", 370.000, 108.310],
+  ["M9", 370.000, 136.310], ["M9", 370.000, 140.310], ["M9", 370.000, 144.310], ["M9", 370.000, 148.310],
+  ["M9", 370.000, 176.310], ["M9", 370.000, 180.310], ["M9", 370.000, 184.310], ["M9", 370.000, 188.310],
+  ["M9", 370.000, 216.310], ["M9", 370.000, 220.310], ["M9", 370.000, 224.310], ["M9", 370.000, 228.310],
+  ["M9", 410.000, 16.310], ["M9", 410.000, 20.310], ["M9", 410.000, 24.310], ["M9", 410.000, 28.310],
+  ["M9", 410.000, 56.310], ["M9", 410.000, 60.310], ["M9", 410.000, 64.310], ["M9", 410.000, 68.310],
+  ["M9", 410.000, 96.310], ["M9", 410.000, 100.310], ["M9", 410.000, 104.310], ["M9", 410.000, 108.310],
+  ["M9", 410.000, 136.310], ["M9", 410.000, 140.310], ["M9", 410.000, 144.310], ["M9", 410.000, 148.310],
+  ["M9", 410.000, 176.310], ["M9", 410.000, 180.310], ["M9", 410.000, 184.310], ["M9", 410.000, 188.310],
+  ["M9", 410.000, 216.310], ["M9", 410.000, 220.310], ["M9", 410.000, 224.310], ["M9", 410.000, 228.310],
+  ["M9", 450.000, 16.310], ["M9", 450.000, 20.310], ["M9", 450.000, 24.310], ["M9", 450.000, 28.310],
+  ["M9", 450.000, 56.310], ["M9", 450.000, 60.310], ["M9", 450.000, 64.310], ["M9", 450.000, 68.310],
+  ["M9", 450.000, 96.310], ["M9", 450.000, 100.310], ["M9", 450.000, 104.310], ["M9", 450.000, 108.310],
+  ["M9", 450.000, 136.310], ["M9", 450.000, 140.310], ["M9", 450.000, 144.310], ["M9", 450.000, 148.310],
+  ["M9", 450.000, 176.310], ["M9", 450.000, 180.310], ["M9", 450.000, 184.310], ["M9", 450.000, 188.310],
+  ["M9", 450.000, 216.310], ["M9", 450.000, 220.310], ["M9", 450.000, 224.310], ["M9", 450.000, 228.310],
+  ["M9", 490.000, 16.310], ["M9", 490.000, 20.310], ["M9", 490.000, 24.310], ["M9", 490.000, 28.310],
+  ["M9", 490.000, 56.310], ["M9", 490.000, 60.310], ["M9", 490.000, 64.310], ["M9", 490.000, 68.310],
+  ["M9", 490.000, 96.310], ["M9", 490.000, 100.310], ["M9", 490.000, 104.310], ["M9", 490.000, 108.310],
+  ["M9", 490.000, 136.310], ["M9", 490.000, 140.310], ["M9", 490.000, 144.310], ["M9", 490.000, 148.310],
+  ["M9", 490.000, 176.310], ["M9", 490.000, 180.310], ["M9", 490.000, 184.310], ["M9", 490.000, 188.310],
+  ["M9", 490.000, 216.310], ["M9", 490.000, 220.310], ["M9", 490.000, 224.310], ["M9", 490.000, 228.310],
+  ["M9", 530.000, 16.310], ["M9", 530.000, 20.310], ["M9", 530.000, 24.310], ["M9", 530.000, 28.310],
+  ["M9", 530.000, 56.310], ["M9", 530.000, 60.310], ["M9", 530.000, 64.310], ["M9", 530.000, 68.310],
+  ["M9", 530.000, 96.310], ["M9", 530.000, 100.310], ["M9", 530.000, 104.310], ["M9", 530.000, 108.310],
+  ["M9", 530.000, 136.310], ["M9", 530.000, 140.310], ["M9", 530.000, 144.310], ["M9", 530.000, 148.310],
+  ["M9", 530.000, 176.310], ["M9", 530.000, 180.310], ["M9", 530.000, 184.310], ["M9", 530.000, 188.310],
+  ["M9", 530.000, 216.310], ["M9", 530.000, 220.310], ["M9", 530.000, 224.310], ["M9", 530.000, 228.310],
+  ["M9", 570.000, 16.310], ["M9", 570.000, 20.310], ["M9", 570.000, 24.310], ["M9", 570.000, 28.310],
+  ["M9", 570.000, 56.310], ["M9", 570.000, 60.310], ["M9", 570.000, 64.310], ["M9", 570.000, 68.310],
+  ["M9", 570.000, 96.310], ["M9", 570.000, 100.310], ["M9", 570.000, 104.310], ["M9", 570.000, 108.310],
+  ["M9", 570.000, 136.310], ["M9", 570.000, 140.310], ["M9", 570.000, 144.310], ["M9", 570.000, 148.310],
+  ["M9", 570.000, 176.310], ["M9", 570.000, 180.310], ["M9", 570.000, 184.310], ["M9", 570.000, 188.310],
+  ["M9", 570.000, 216.310], ["M9", 570.000, 220.310], ["M9", 570.000, 224.310], ["M9", 570.000, 228.310],
+  ["M9", 610.000, 16.310], ["M9", 610.000, 20.310], ["M9", 610.000, 24.310], ["M9", 610.000, 28.310],
+  ["M9", 610.000, 56.310], ["M9", 610.000, 60.310], ["M9", 610.000, 64.310], ["M9", 610.000, 68.310],
+  ["M9", 610.000, 96.310], ["M9", 610.000, 100.310], ["M9", 610.000, 104.310], ["M9", 610.000, 108.310],
+  ["M9", 610.000, 136.310], ["M9", 610.000, 140.310], ["M9", 610.000, 144.310], ["M9", 610.000, 148.310],
+  ["M9", 610.000, 176.310], ["M9", 610.000, 180.310], ["M9", 610.000, 184.310], ["M9", 610.000, 188.310],
+  ["M9", 610.000, 216.310], ["M9", 610.000, 220.310], ["M9", 610.000, 224.310], ["M9", 610.000, 228.310],
+  ["M9", 650.000, 16.310], ["M9", 650.000, 20.310], ["M9", 650.000, 24.310], ["M9", 650.000, 28.310],
+  ["M9", 650.000, 56.310], ["M9", 650.000, 60.310], ["M9", 650.000, 64.310], ["M9", 650.000, 68.310],
+  ["M9", 650.000, 96.310], ["M9", 650.000, 100.310], ["M9", 650.000, 104.310], ["M9", 650.000, 108.310],
+  ["M9", 650.000, 136.310], ["M9", 650.000, 140.310], ["M9", 650.000, 144.310], ["M9", 650.000, 148.310],
+  ["M9", 650.000, 176.310], ["M9", 650.000, 180.310], ["M9", 650.000, 184.310], ["M9", 650.000, 188.310],
+  ["M9", 650.000, 216.310], ["M9", 650.000, 220.310], ["M9", 650.000, 224.310], ["M9", 650.000, 228.310],
+  ["M9", 690.000, 16.310], ["M9", 690.000, 20.310], ["M9", 690.000, 24.310], ["M9", 690.000, 28.310],
+  ["M9", 690.000, 56.310], ["M9", 690.000, 60.310], ["M9", 690.000, 64.310], ["M9", 690.000, 68.310],
+  ["M9", 690.000, 96.310], ["M9", 690.000, 100.310], ["M9", 690.000, 104.310], ["M9", 690.000, 108.310],
+  ["M9", 690.000, 136.310], ["M9", 690.000, 140.310], ["M9", 690.000, 144.310], ["M9", 690.000, 148.310],
+  ["M9", 690.000, 176.310], ["M9", 690.000, 180.310], ["M9", 690.000, 184.310], ["M9", 690.000, 188.310],
+  ["M9", 690.000, 216.310], ["M9", 690.000, 220.310], ["M9", 690.000, 224.310], ["M9", 690.000, 228.310],
 ]
 
 # ---------------------------------------------------------------- modes

@@ -16,23 +16,23 @@ set FLOORPLAN_STYLE      groups
 set GROUP_MASTER         uft_group
 set GROUP_COUNT          4
 set GROUP_CHANNEL_UM     10.0
-set WEST_COLUMN_UM       25.0
-# The result banks block M1 to M4 for 42 um of the strip height. At 50 um
-# the wires into the groups' south pins above them overflowed global
-# routing fourfold, and at 58 um they fit on the placement. Behind the
-# routed groups' views, the clock tree and the repairs, 58 um left 20,140
-# tracks over 115% and 76,000 markers at the first detailed-route pass.
-# The trials in flow/settings/trials, a 50 um strip with the banks in the
-# west column or turned on their side, failed on timing or pin access.
-set SOUTH_STRIP_UM       72.0
+# The result banks stand upright in a west column of 50 um, stacked from
+# the north edge down with their pins facing west, so that the column's
+# south end and the lane west of them stay free for the command logic, the
+# read-back wires and the west pins. In the strip, their 42 um under the
+# groups' pin rows had set the strip at 72 um and the aspect at 2.62.
+set WEST_COLUMN_UM       50.0
+set SOUTH_STRIP_UM       50.0
 set EAST_MARGIN_UM       0.0
 set NORTH_MARGIN_UM      0.0
+set DIE_ASPECT           {2.85 3.15}
 set RESULT_MASTER        fakeram_256x64
 set RESULT_BANKS         4
-set RESULT_CENTRE        0.56
-set RESULT_CHANNEL_UM    12.0
-set RESULT_GAP_UM        4.0
-set RESULT_LIFT_UM       4.0
+set RESULT_PLACE         west
+set RESULT_COLUMN_ORIENT R0
+set RESULT_CHANNEL_UM    8.0
+set RESULT_GAP_UM        2.0
+set RESULT_LIFT_UM       2.0
 set MACRO_HALO_UM        1.0
 set BLOCK_EDGES          "uft_group $::env(BUILD_ROOT)/uft_group/uft_group_edges.tcl"
 set MACRO_EVEN_ORIENT    MY
@@ -40,9 +40,17 @@ set MACRO_ODD_ORIENT     R0
 set TAP_DISTANCE_UM      25
 set TAP_ROW_MIN_UM       14.0
 
+# The age interval, which all four groups read, stands under the middle of
+# the group row. Beside the command logic, which the banks' CPU port pulls
+# west, it was 400 um from the easternmost group and missed setup.
+set BROADCAST_REGISTERS  {u_command.age_interval*}
+set BROADCAST_REGION_UM  {60.0 20.0}
+
 # ---------------------------------------------------------------- pins
 set PIN_PLAN             {south key_ res_ lrn_ west clk rst_n hclk ahb_ irq scan_en test_mode scan_in scan_out}
-set PIN_CENTRES          {key_ 0.42 res_ 0.56 lrn_ 0.80}
+# The pin groups stand under the groups, and so the hash, as in a die with
+# a 25 um column.
+set PIN_CENTRES          {key_ 0.44 res_ 0.575 lrn_ 0.807}
 set PIN_LAYERS_V         {M5 M3}
 set PIN_LAYERS_H         {M4 M6}
 set PIN_PITCH_UM         0.432
@@ -96,7 +104,24 @@ set SRAM_CLOCK_LEAD      10
 set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_R
 set SRAM_BUFFER_PS       20
 set SRAM_TAP_PS_PER_UM   0.2
-set SRAM_TAP_TRIES       10
+set SRAM_TAP_TRIES       16
+# The banks take their clock at the arrival of their own registers in the
+# strip, at SS and FF alike. Where every tree net near the column comes
+# late, a bank gets a branch of its own from an earlier net: repeaters to
+# the column, then delay cells of slow and fast thresholds, whose delays
+# grow by different ratios from FF to SS, mixed to the registers' ratio.
+set SRAM_TAP_LEAVES      own
+set SRAM_TAP_PASSES      2
+set SRAM_TAP_TOLERANCE   8
+set SRAM_TAP_REACH_UM    100
+set SRAM_BRANCH_REACH_UM 300
+set SRAM_BRANCH_SOURCES  4
+set SRAM_BRANCH_ROUNDS   4
+set SRAM_BRANCH_SPACING_UM 60
+set SRAM_BRANCH_REPEATER BUFx12_ASAP7_75t_R
+set SRAM_BRANCH_PS_PER_UM {1.2 0.7}
+set SRAM_DELAY_STAGES    40
+set SRAM_DELAY_CELLS     {HB4xp67_ASAP7_75t_R 20  HB4xp67_ASAP7_75t_SL 24  BUFx2_ASAP7_75t_R 4  BUFx2_ASAP7_75t_SL 4}
 
 # ---------------------------------------------------------------- repair
 set SETUP_MARGIN         10
@@ -115,6 +140,12 @@ set CLOCK_LAYERS         M4-M7
 set ROUTE_ADJUSTMENTS    {M2-M7 0.0}
 set ROUTE_OVERFLOW       1
 set ROUTE_END_ITERATION  24
+# Hold buffers beyond what SS and FF need, each measured alone, come off
+# the paths that miss setup on the routed top (flow/hold_trim.tcl). The
+# flow's extraction reads these paths about 30 ps faster than sign-off's,
+# so the setup target is 60 ps.
+set TRIM_SETUP_TARGET    60
+set TRIM_HOLD_MARGIN     20
 set FILL_CELLS           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------- bumps
