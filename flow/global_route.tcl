@@ -16,11 +16,6 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verb
 estimate_parasitics -global_routing
 stage_reports 5_1_global $corners
 
-# ---------------------------------------------------------------- SRAM clock branches
-if {[info exists SRAM_TAP_LEAVES] && $SRAM_TAP_LEAVES eq "own"} {
-  source [file join $flow_dir sram_refit.tcl]
-}
-
 # ---------------------------------------------------------------- repair on global routes
 # The same repair as the route stage, so that a trial is judged where the
 # detailed router would start.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# hold_trim.tcl : surplus hold buffers taken off paths that miss setup
+# hold_trim.tcl : surplus hold and clock branch delay off the routed top
 # ----------------------------------------------------------------------------
 
 # Hold buffers are added on global routes, in one session with every corner,
@@ -8,12 +8,64 @@
 # carry 80 to 140 ps more hold delay than FF needs and miss setup at SS.
 # Each corner is measured alone on the routed database, as sign-off does,
 # and the edit takes off only what keeps hold met at both corners.
+#
+# The SRAM clock branches are fitted before routing, where the estimates
+# read the tree's long wires about 90 ps slower at SS than the extraction
+# of the routed wires, and the branches' delay cells about as they are. So
+# the branches come late, and their surplus delay cells come off here too.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_dir reports.tcl]
 
+proc arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Each SRAM with a clock branch: the mean arrival of its own registers, its
+# clock pin's arrival, and the delay of each of the branch's delay cells.
+proc measure_branches {handle} {
+  if {![info exists ::SRAM_TAP_LEAVES] || $::SRAM_TAP_LEAVES ne "own"} {
+    return
+  }
+  uplevel #0 [list source [file join $::flow_dir sram_clock.tcl]]
+  set delay_masters [lmap {master most} $::SRAM_DELAY_CELLS {set master}]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::SRAM_MASTERS} {
+      continue
+    }
+    set iterm [$inst findITerm $::SRAM_CLOCK_PIN]
+    set buffer [[$iterm getNet] getFirstDriverInst]
+    if {$buffer eq "NULL" || ![regexp {^sram_clock_buffer_(\d+)$} [$buffer getName] -> index]} {
+      error "[$inst getName]/$::SRAM_CLOCK_PIN is not driven by its own buffer"
+    }
+    set pins [own_registers $inst]
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [arrival $pin]}]
+    }
+    set cells {}
+    foreach name [sram_chain $index] {
+      set cell [$::block findInst $name]
+      if {[[$cell getMaster] getName] in $delay_masters} {
+        set delay [expr {[arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]]}]
+        lappend cells $name $delay
+      }
+    }
+    puts $handle [list branch [$inst getName] [expr {$sum / [llength $pins]}] \
+      [arrival [sta::db_to_sta_pin $iterm]] $cells]
+  }
+}
+
+# Timing reads the extracted parasitics only from a SPEF file.
 proc extract {} {
   extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
+  set path $::build_dir/5_5_trim_$::corner.spef
+  write_spef $path
+  read_spef $path
 }
 
 # The delay of each hold buffer on one reported path, and the path's slack.
@@ -67,6 +119,7 @@ if {$step eq "measure"} {
       puts $handle [list $kind $endpoint $slack $buffers]
     }
   }
+  measure_branches $handle
   close $handle
   puts "hold trim: [llength $endpoints] endpoints measured at $corner"
   exit
@@ -74,10 +127,15 @@ if {$step eq "measure"} {
 
 # ---------------------------------------------------------------- choose
 proc read_measure {path} {
-  set found [dict create]
+  set found [dict create setup {} hold {} branch {}]
   set handle [open $path]
   foreach line [split [read $handle] \n] {
     if {$line eq ""} {
+      continue
+    }
+    if {[lindex $line 0] eq "branch"} {
+      lassign $line kind sram mean clock cells
+      dict set found branch $sram [list $mean $clock $cells]
       continue
     }
     lassign $line kind endpoint slack buffers
@@ -123,8 +181,61 @@ dict for {endpoint entry} [dict get $slow setup] {
   }
   puts $report [format "%-36s %8.1f %8.1f %8.1f %5d %8.1f" $endpoint $setup_slack $hold_slow $hold_fast $count $gain]
 }
-close $report
 puts "hold trim: [llength $taken] buffers to take off"
+
+# Each branch loses the set of delay cells that brings its lead nearest
+# SRAM_CLOCK_LEAD at the worse of SS and FF, if that is nearer than now.
+puts $report ""
+puts $report [format "%-40s %8s %8s %8s %8s %5s" sram lead_SS lead_FF after_SS after_FF taken]
+# Delay cells of one master delay alike, so the choice is a count of each.
+proc count_choices {sizes} {
+  if {![llength $sizes]} {
+    return [list {}]
+  }
+  set result {}
+  foreach rest [count_choices [lrange $sizes 1 end]] {
+    for {set count 0} {$count <= [lindex $sizes 0]} {incr count} {
+      lappend result [concat $count $rest]
+    }
+  }
+  return $result
+}
+dict for {sram entry} [dict get $slow branch] {
+  lassign $entry mean_slow clock_slow cells_slow
+  lassign [dict get $fast branch $sram] mean_fast clock_fast cells_fast
+  set lead_slow [expr {$mean_slow - $clock_slow}]
+  set lead_fast [expr {$mean_fast - $clock_fast}]
+  set kinds [dict create]
+  foreach name [dict keys $cells_slow] {
+    dict lappend kinds [[[$block findInst $name] getMaster] getName] $name
+  }
+  set sizes [lmap {master names} $kinds {llength $names}]
+  set best {}
+  set best_miss [expr {max(abs($lead_slow - $SRAM_CLOCK_LEAD), abs($lead_fast - $SRAM_CLOCK_LEAD))}]
+  set best_leads [list $lead_slow $lead_fast]
+  foreach counts [count_choices $sizes] {
+    set subset {}
+    foreach count $counts {master names} $kinds {
+      lappend subset {*}[lrange $names 0 [expr {$count - 1}]]
+    }
+    set after_slow $lead_slow
+    set after_fast $lead_fast
+    foreach name $subset {
+      set after_slow [expr {$after_slow + [dict get $cells_slow $name]}]
+      set after_fast [expr {$after_fast + [dict get $cells_fast $name]}]
+    }
+    set miss [expr {max(abs($after_slow - $SRAM_CLOCK_LEAD), abs($after_fast - $SRAM_CLOCK_LEAD))}]
+    if {$miss < $best_miss - 0.5} {
+      set best_miss $miss
+      set best $subset
+      set best_leads [list $after_slow $after_fast]
+    }
+  }
+  lappend taken {*}$best
+  puts $report [format "%-40s %8.1f %8.1f %8.1f %8.1f %5d" $sram $lead_slow $lead_fast {*}$best_leads [llength $best]]
+}
+close $report
+puts "hold trim: [llength $taken] buffers and delay cells to take off"
 
 # ---------------------------------------------------------------- edit
 remove_fillers
@@ -134,10 +245,15 @@ foreach name $taken {
   set inst [$block findInst $name]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
+  $inst setDoNotTouch 0
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $held
     }
   }
   if {[llength [$output getBTerms]]} {

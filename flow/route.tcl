@@ -17,11 +17,6 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verb
 estimate_parasitics -global_routing
 stage_reports 5_1_global $corners
 
-# ---------------------------------------------------------------- SRAM clock branches
-if {[info exists SRAM_TAP_LEAVES] && $SRAM_TAP_LEAVES eq "own"} {
-  source [file join $flow_dir sram_refit.tcl]
-}
-
 # ---------------------------------------------------------------- repair on global routes
 global_route -start_incremental
 repair_limits
