@@ -255,3 +255,17 @@ cell-classes:
 	  --lef $(CELL_CLASS_LEFS) --liberty $(OWN_LIBERTY) --clock-port $(CELL_CLASS_CLOCKS)
 
 $(foreach case,$(CELL_CLASS_CASES),$(eval $(call own_case,$(case),$(basename $(notdir $(case))))))
+
+# ---------------------------------------------------------------- SRAM clock leads
+
+# The top's result banks against the registers that drive and read them, on
+# the routed top at SS and FF, each corner alone. A report, not a check.
+.PHONY: sram-clock-leads
+sram-clock-leads: $(foreach corner,SS FF,$(BUILD)/uft_top/reports/sram_clock_leads_$(corner).txt)
+
+$(BUILD)/uft_top/reports/sram_clock_leads_%.txt: scripts/sram_clock_leads.tcl $(BUILD)/uft_top/6_final.odb
+	env SETTINGS=flow/settings/uft_top.tcl BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/uft_top THREADS=$(THREADS) \
+	  SDC_FILE=constraints/uft_top_func.sdc INPUT_DB=$(BUILD)/uft_top/6_final.odb CORNER=$* \
+	  SPEF=$(BUILD)/uft_top/6_final_$*.spef REPORT=$@ $(LAYOUT_PNR) -exit scripts/sram_clock_leads.tcl \
+	  > $(BUILD)/uft_top/sram_clock_leads_$*.log 2>&1 || { tail -n 20 $(BUILD)/uft_top/sram_clock_leads_$*.log; exit 1; }
+	@cat $@
