@@ -22,6 +22,9 @@ def read_def(def_path, lyt_path, lefs):
     config = options.lefdef_config
     # LEF paths are given whole, because the technology's own count from the DEF's folder.
     config.lef_files = [os.path.abspath(path) for path in lefs]
+    # The reader also takes every LEF in the DEF's folder, where a partition's
+    # own abstract then names its top cell twice once its views are written.
+    config.read_lef_with_def = False
     config.macro_resolution_mode = 2
     layout = db.Layout()
     layout.read(def_path, options)
