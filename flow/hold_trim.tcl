@@ -7,7 +7,8 @@
 # picks one corner at a time. On the routed top some key input paths then
 # carry 80 to 140 ps more hold delay than FF needs and miss setup at SS.
 # Each corner is measured alone on the routed database, as sign-off does,
-# and the edit takes off only what keeps hold met at both corners.
+# and the edit takes off only what keeps hold met at both corners. A second
+# round takes what the first round's moves of clock pins left.
 #
 # The SRAM clock branches are fitted before routing, where the estimates
 # read the tree's long wires about 90 ps slower at SS than the extraction
@@ -61,9 +62,130 @@ proc measure_branches {handle} {
 }
 
 # Timing reads the extracted parasitics only from a SPEF file.
+# The registers that an input port drives or that drive an output port, with
+# the mean arrival of each clock's port registers. Sign-off bounds their
+# spread, and the tree's leaves by the column come late. Each register
+# beyond PORT_SKEW_TARGET gets as candidates the clock nets of registers
+# within PORT_SKEW_REACH_UM that are driven by a buffer, with their arrival.
+proc clock_of {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {[regexp {\((\S+) \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> clock early late]} {
+    return [list $clock [expr {($early + $late) / 2.0}]]
+  }
+  return ""
+}
+
+proc measure_ports {handle candidates_file} {
+  if {![info exists ::PORT_SKEW_TARGET]} {
+    return
+  }
+  set registers [dict create]
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction eq "input" && [get_full_name $port] ni $::PORT_SKEW_SKIP} {
+      set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+    } elseif {$direction eq "output"} {
+      set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+    } else {
+      continue
+    }
+    foreach cell $cells {
+      set inst [$::block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set registers [$inst getName] $iterm
+      }
+    }
+  }
+  set times [dict create]
+  dict for {name iterm} $registers {
+    set found [clock_of [sta::db_to_sta_pin $iterm]]
+    if {$found ne ""} {
+      lassign $found clock time
+      dict lappend times $clock $name $time
+    }
+  }
+  dict for {clock entries} $times {
+    set sum 0.0
+    foreach {name time} $entries {
+      set sum [expr {$sum + $time}]
+    }
+    set mean [expr {$sum / ([llength $entries] / 2)}]
+    foreach {name time} $entries {
+      puts $handle [list port $clock $name $time $mean]
+    }
+  }
+
+  # Candidate nets, read from the slow corner's file at the fast corner.
+  set chosen {}
+  if {$candidates_file ne ""} {
+    set file [open $candidates_file]
+    foreach line [split [read $file] \n] {
+      if {[lindex $line 0] eq "candidate"} {
+        lassign [lindex $line 3] net sink
+        dict set chosen [lindex $line 2] $net $sink
+      }
+    }
+    close $file
+  } else {
+    set reach [expr {round($::PORT_SKEW_REACH_UM * $::dbu)}]
+    dict for {clock entries} $times {
+      set sum 0.0
+      foreach {name time} $entries {
+        set sum [expr {$sum + $time}]
+      }
+      set mean [expr {$sum / ([llength $entries] / 2)}]
+      foreach {name time} $entries {
+        if {abs($time - $mean) <= $::PORT_SKEW_TARGET} {
+          continue
+        }
+        set own [[[dict get $registers $name] getNet] getName]
+        lassign [[$::block findInst $name] getLocation] x y
+        foreach inst [$::block getInsts] {
+          lassign [$inst getLocation] ox oy
+          if {abs($ox - $x) + abs($oy - $y) > $reach || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+          }
+          set other [$inst findITerm CLK]
+          if {$other eq "NULL" || [$other getNet] eq "NULL"} {
+            continue
+          }
+          # The leaf's own feed, one buffer up, is the candidate: it comes
+          # a buffer's delay earlier and its driver stands near the leaf.
+          set driver [[$other getNet] getFirstDriverInst]
+          if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+          }
+          set feed [[$driver findITerm A] getNet]
+          if {$feed eq "NULL" || [$feed getName] eq $own} {
+            continue
+          }
+          if {![dict exists $chosen $name [$feed getName]]} {
+            dict set chosen $name [$feed getName] [$driver getName]
+          }
+        }
+      }
+    }
+  }
+  dict for {name nets} $chosen {
+    dict for {net sink} $nets {
+      set found [clock_of [sta::db_to_sta_pin [[$::block findInst $sink] findITerm A]]]
+      lassign [[$::block findInst $name] getLocation] x y
+      lassign [[$::block findInst $sink] getLocation] sx sy
+      set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($::dbu)}]
+      if {$found ne ""} {
+        puts $handle [list candidate [lindex $found 0] $name [list $net $sink] [lindex $found 1] $distance]
+      }
+    }
+  }
+}
+
 proc extract {} {
   extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
-  set path $::build_dir/5_5_trim_$::corner.spef
+  set path $::build_dir/5_5_trim${::round}_$::corner.spef
   write_spef $path
   read_spef $path
 }
@@ -85,7 +207,8 @@ proc read_path {text} {
 }
 
 set step $::env(TRIM_STEP)
-set measure_file $build_dir/reports/5_5_trim_$corner.txt
+set round $::env(TRIM_ROUND)
+set measure_file $build_dir/reports/5_5_trim${round}_$corner.txt
 
 # ---------------------------------------------------------------- measure
 if {$step eq "measure"} {
@@ -120,6 +243,7 @@ if {$step eq "measure"} {
     }
   }
   measure_branches $handle
+  measure_ports $handle [expr {[info exists ::env(TRIM_ENDPOINTS)] ? $::env(TRIM_ENDPOINTS) : ""}]
   close $handle
   puts "hold trim: [llength $endpoints] endpoints measured at $corner"
   exit
@@ -127,10 +251,20 @@ if {$step eq "measure"} {
 
 # ---------------------------------------------------------------- choose
 proc read_measure {path} {
-  set found [dict create setup {} hold {} branch {}]
+  set found [dict create setup {} hold {} branch {} port {} candidate {}]
   set handle [open $path]
   foreach line [split [read $handle] \n] {
     if {$line eq ""} {
+      continue
+    }
+    if {[lindex $line 0] eq "port"} {
+      lassign $line kind clock name time mean
+      dict set found port $name [list $clock $time $mean]
+      continue
+    }
+    if {[lindex $line 0] eq "candidate"} {
+      lassign $line kind clock name place time distance
+      dict set found candidate $name [lindex $place 0] [list $time $distance]
       continue
     }
     if {[lindex $line 0] eq "branch"} {
@@ -145,16 +279,75 @@ proc read_measure {path} {
   return $found
 }
 
-set slow [read_measure $build_dir/reports/5_5_trim_SS.txt]
-set fast [read_measure $build_dir/reports/5_5_trim_FF.txt]
-set report [open $build_dir/reports/5_5_trim.rpt w]
+set slow [read_measure $build_dir/reports/5_5_trim${round}_SS.txt]
+set fast [read_measure $build_dir/reports/5_5_trim${round}_FF.txt]
+set report [open $build_dir/reports/5_5_trim$round.rpt w]
+# Each port register beyond PORT_SKEW_TARGET moves to the candidate net
+# whose arrival stands nearest its clock's mean at the worse corner, if that
+# is nearer than its own.
+puts $report ""
+puts $report [format "%-40s %8s %8s %8s %8s  %s" register off_SS off_FF after_SS after_FF net]
+set moves {}
+set shifts [dict create]
+dict for {name entry} [dict get $slow port] {
+  lassign $entry clock time_slow mean_slow
+  lassign [dict get $fast port $name] clock_fast time_fast mean_fast
+  set off_slow [expr {$time_slow - $mean_slow}]
+  set off_fast [expr {$time_fast - $mean_fast}]
+  set worst [expr {max(abs($off_slow), abs($off_fast))}]
+  if {$worst <= $PORT_SKEW_TARGET} {
+    continue
+  }
+  set pick ""
+  set pick_offs [list $off_slow $off_fast]
+  if {[dict exists $slow candidate $name]} {
+    # The nearest net within half the target wins, else the nearest to the
+    # mean, because the new wire's own delay is not in the guess.
+    set pick_distance Inf
+    dict for {net entry} [dict get $slow candidate $name] {
+      lassign $entry time distance
+      if {![dict exists $fast candidate $name $net] || [llength [lsearch -all -exact $moves $net]] >= $PORT_SKEW_NET_MOST} {
+        continue
+      }
+      set new_slow [expr {$time - $mean_slow}]
+      set new_fast [expr {[lindex [dict get $fast candidate $name $net] 0] - $mean_fast}]
+      set miss [expr {max(abs($new_slow), abs($new_fast))}]
+      set good [expr {$miss <= $PORT_SKEW_TARGET / 2.0}]
+      set pick_good [expr {$pick ne "" && max(abs([lindex $pick_offs 0]), abs([lindex $pick_offs 1])) <= $PORT_SKEW_TARGET / 2.0}]
+      if {($good && (!$pick_good || $distance < $pick_distance)) || (!$good && !$pick_good && $miss < $worst - 1.0)} {
+        if {!$good} {
+          set worst $miss
+        }
+        set pick $net
+        set pick_offs [list $new_slow $new_fast]
+        set pick_distance $distance
+      }
+    }
+  }
+  if {$pick ne ""} {
+    lappend moves $name $pick
+    dict set shifts $name [list [expr {[lindex $pick_offs 0] - $off_slow}] [expr {[lindex $pick_offs 1] - $off_fast}]]
+  }
+  puts $report [format "%-40s %8.1f %8.1f %8.1f %8.1f  %s" $name $off_slow $off_fast {*}$pick_offs $pick]
+}
+
 puts $report [format "%-36s %8s %8s %8s %5s %8s" endpoint setup_SS hold_SS hold_FF taken gain_SS]
 set taken {}
 dict for {endpoint entry} [dict get $slow setup] {
   lassign $entry setup_slack path_buffers
-  set need [expr {$TRIM_SETUP_TARGET - $setup_slack}]
   lassign [dict get $slow hold $endpoint] hold_slow slow_buffers
   lassign [dict get $fast hold $endpoint] hold_fast fast_buffers
+
+  # A capture register that moves to an earlier clock net loses setup and
+  # gains hold by as much.
+  set register [regsub {/[^/]+$} $endpoint {}]
+  if {[dict exists $shifts $register]} {
+    lassign [dict get $shifts $register] shift_slow shift_fast
+    set setup_slack [expr {$setup_slack + $shift_slow}]
+    set hold_slow [expr {$hold_slow - $shift_slow}]
+    set hold_fast [expr {$hold_fast - $shift_fast}]
+  }
+  set need [expr {$TRIM_SETUP_TARGET - $setup_slack}]
   set room_slow [expr {$hold_slow - $TRIM_HOLD_MARGIN}]
   set room_fast [expr {$hold_fast - $TRIM_HOLD_MARGIN}]
 
@@ -234,8 +427,10 @@ dict for {sram entry} [dict get $slow branch] {
   lappend taken {*}$best
   puts $report [format "%-40s %8.1f %8.1f %8.1f %8.1f %5d" $sram $lead_slow $lead_fast {*}$best_leads [llength $best]]
 }
-close $report
 puts "hold trim: [llength $taken] buffers and delay cells to take off"
+
+close $report
+puts "hold trim: [expr {[llength $moves] / 2}] port registers to move to another clock net"
 
 # ---------------------------------------------------------------- edit
 remove_fillers
@@ -263,6 +458,12 @@ foreach name $taken {
   odb::dbNet_destroy $output
   lappend touched [$input getName]
 }
+foreach {name net_name} $moves {
+  set iterm [[$block findInst $name] findITerm CLK]
+  lappend touched [[$iterm getNet] getName] $net_name
+  $iterm disconnect
+  $iterm connect [$block findNet $net_name]
+}
 # A net that a later edit merged into its driver's is gone, and that net
 # is on the list too.
 foreach name [lsort -unique $touched] {
@@ -273,8 +474,8 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
-detailed_route -output_drc $build_dir/reports/5_5_trim_drc.rpt -droute_end_iter $ROUTE_END_ITERATION
-set handle [open $build_dir/reports/5_5_trim_drc.rpt]
+detailed_route -output_drc $build_dir/reports/5_5_trim${round}_drc.rpt -droute_end_iter $ROUTE_END_ITERATION
+set handle [open $build_dir/reports/5_5_trim${round}_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $handle]]
 close $handle
 puts "router violations: $markers"
@@ -286,5 +487,5 @@ if {$markers > 0} {
 filler_placement $FILL_CELLS
 connect_supplies
 check_placement -verbose
-write_def $build_dir/5_trim.def
-save_stage 5_trim
+write_def $build_dir/$::env(TRIM_OUTPUT).def
+save_stage $::env(TRIM_OUTPUT)

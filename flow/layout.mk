@@ -111,16 +111,21 @@ $(1)_ROUTED := $$($(1)_DIR)/$$(if $$($(1)_HOLD_TRIM),5_trim,5_route).odb
 $$($(1)_DIR)/5_trim.stamp: flow/hold_trim.tcl flow/reports.tcl $$($(1)_DIR)/5_route.odb $$($(1)_COMMON) layout-force
 	$$(layout_stamp)
 $$($(1)_DIR)/5_trim.odb: $$($(1)_DIR)/5_trim.stamp
-	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb CORNER=SS TRIM_STEP=measure \
-	  $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim_SS.log 2>&1 \
-	  || { tail -n 20 $$($(1)_DIR)/5_5_trim_SS.log; exit 1; }
-	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb CORNER=FF TRIM_STEP=measure \
-	  TRIM_ENDPOINTS=$$($(1)_DIR)/reports/5_5_trim_SS.txt \
-	  $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim_FF.log 2>&1 \
-	  || { tail -n 20 $$($(1)_DIR)/5_5_trim_FF.log; exit 1; }
-	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/5_route.odb TRIM_STEP=edit \
-	  $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim.log 2>&1 \
-	  || { tail -n 20 $$($(1)_DIR)/5_5_trim.log; exit 1; }
+	@input=$$($(1)_DIR)/5_route.odb; \
+	for round in 1 2; do \
+	  output=$$$$([ $$$$round = 2 ] && echo 5_trim || echo 5_trim_$$$$round); \
+	  for corner in SS FF; do \
+	    env $$($(1)_ENV) INPUT_DB=$$$$input CORNER=$$$$corner TRIM_STEP=measure TRIM_ROUND=$$$$round \
+	      $$$$([ $$$$corner = FF ] && echo TRIM_ENDPOINTS=$$($(1)_DIR)/reports/5_5_trim$$$${round}_SS.txt) \
+	      $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim$$$${round}_$$$$corner.log 2>&1 \
+	      || { tail -n 20 $$($(1)_DIR)/5_5_trim$$$${round}_$$$$corner.log; exit 1; }; \
+	  done; \
+	  env $$($(1)_ENV) INPUT_DB=$$$$input TRIM_STEP=edit TRIM_ROUND=$$$$round TRIM_OUTPUT=$$$$output \
+	    $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim$$$$round.log 2>&1 \
+	    || { tail -n 20 $$($(1)_DIR)/5_5_trim$$$$round.log; exit 1; }; \
+	  grep -h 'hold trim\|router violations' $$($(1)_DIR)/5_5_trim$$$$round.log; \
+	  input=$$($(1)_DIR)/$$$$output.odb; \
+	done
 
 $$($(1)_DIR)/6_final.stamp: flow/final.tcl flow/reports.tcl $$($(1)_ROUTED) $$($(1)_COMMON) layout-force
 	$$(layout_stamp)

@@ -146,6 +146,14 @@ set ROUTE_END_ITERATION  24
 # so the setup target is 60 ps.
 set TRIM_SETUP_TARGET    60
 set TRIM_HOLD_MARGIN     20
+# Port registers whose clock leaf stands more than 40 ps from the mean of
+# their clock's port registers move to a leaf nearer it, a few to a leaf so
+# that its own arrival holds. Leaves by the column came up to 59 ps late at
+# SS, past the 45 ps that sign-off allows.
+set PORT_SKEW_TARGET     40
+set PORT_SKEW_REACH_UM   250
+set PORT_SKEW_NET_MOST   4
+set PORT_SKEW_SKIP       {clk hclk scan_en test_mode rst_n}
 set FILL_CELLS           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------- bumps
