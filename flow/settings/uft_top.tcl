@@ -141,10 +141,11 @@ set ROUTE_ADJUSTMENTS    {M2-M7 0.0}
 set ROUTE_OVERFLOW       1
 set ROUTE_END_ITERATION  24
 # Hold buffers beyond what SS and FF need, each measured alone, come off
-# the paths that miss setup on the routed top (flow/hold_trim.tcl). The
-# flow's extraction reads these paths about 30 ps faster than sign-off's,
-# so the setup target is 60 ps.
-set TRIM_SETUP_TARGET    60
+# the paths that miss setup on the routed top (flow/hold_trim.tcl). Sign-off
+# took as the port budgets' reference a register up to 64 ps later than the
+# one that the flow's extraction gives, and the input ports' paths then read
+# that much slower there, so the setup target is 100 ps.
+set TRIM_SETUP_TARGET    100
 set TRIM_HOLD_MARGIN     20
 # Port registers whose clock leaf stands more than 40 ps from the mean of
 # their clock's port registers move to a leaf nearer it, a few to a leaf so
