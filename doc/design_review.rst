@@ -130,3 +130,37 @@ and for TABLE_WRITE_IF against a learn of the same key follow the new rules,
 the CPU command latency and the STATUS timing were counted again, the rules
 for STATUS bits 3 to 6 are stated, and the hold half of the dispatch's
 two-cycle exception is named.
+
+4 Review of the outline near 3:1
+================================
+
+The plan for release 1.1, which moves the result banks into the west column
+and narrows the strip to 50 um, was reviewed from the requirements and the
+plan only before the floorplan was laid out. The findings are listed in the
+following table. Each is covered by the routed top of run R18.
+
+=====  ==========================================  ========  ==============================================  ====================================================
+ID     Failing case                                Severity  Fix                                             Covered by
+=====  ==========================================  ========  ==============================================  ====================================================
+DR-22  Result output registers by the column,      serious   The output registers stay by the result pins,   The sign-off port budget check on ``res_*`` in the
+       about 350 um from the ``res_*`` pins, leave           and the banks' read data carries the wire       routed top, and the worst bank-to-output path, both
+       4 to 44 ps of the 410 ps output budget                back to them in a full cycle.                   quoted in R18.
+       before the margin and the port skew.
+DR-23  A merge register by the column is about     serious   The merge's last stage stays in the middle of   The routed top's worst merge-to-bank and group-return
+       575 um from group 3's return pins and                 the strip, and the bank stage carries the       paths at SS, quoted in R18.
+       misses one cycle by about 90 ps.                      wire to the column.
+DR-24  The west-column evidence came from a        serious   The banks leave the column's south end and a    R18: the attempt's global route, congestion map,
+       global route without the groups' edge                 west lane free, and each attempt is routed      detailed route with the edge obstructions, routed
+       obstructions, where a strip that once                 through detailed routing with the edge          violations and slack.
+       passed global route met 76,000 markers.               obstructions before its outline is taken.
+DR-25  The west pins start at the south corner     minor     The banks stand stacked from the north edge     The floorplan check's pin rule (no west pin beside a
+       and would stand beside banks placed at the            down, so the west pins stand beside the free    bank, with its bad input), and the sign-off
+       column's south end.                                   south end and the command logic's wires.        placement and routing checks of R18.
+=====  ==========================================  ========  ==============================================  ====================================================
+
+The review also named effects that it did not work through, which were
+measured on the routed top instead (R18): the key broadcast to the easternmost
+group after the groups moved 25 um east, the drift of a delay branch between
+the corners, hold on the bank inputs at FF with the banks' unshared clock
+branch, and the top's IR drop with the banks at the west end.
+

@@ -486,3 +486,17 @@ makes them obstructions at every group, from the boxes that
 ``flow/block_edges.py`` reads out of the group's GDS
 (``build/uft_group/uft_group_edges.tcl``). A parent that places the group must
 keep its wires as far from them.
+
+9.3 Outline
+-----------
+
+From release 1.1 the top's die is 724.25 x 244.62 um (177,166 um2, aspect
+2.96). The four groups stand along the north edge, the four result banks
+upright in a 50 um column at the west end, and the top's datapath in a 50 um
+strip along the south edge. The key, result and learn pins stand on the south
+edge in that order, and the AHB, scan, reset and clock pins on the west edge
+from 2.0 to 63.8 um above the south corner, below the banks. Release 1.0's die
+was 699.19 x 266.49 um, with the banks in the strip (Twiner-UFT
+specification, section 8.2). The groups, their abstracts and their pins are
+the same in both releases.
+

@@ -559,48 +559,65 @@ floorplan was drawn.
 The four groups stand in a row along the north edge with channels of 10.15 um
 between them, inside the limit of 12 um. A strip along the south edge holds
 the top's datapath: the hash under the key pins, the merge and the result
-SRAMs under the result pins, and the learn unit to the east. A column at the
-west end holds the AHB, command and reset logic beside their pins. The plan's
-strip of 50 um left the wires into the groups' pins above the result SRAMs
-without room, and after the clock tree and the routed groups' views the
-detailed router still met 76,000 markers at 58 um, so the strip is 72.09 um.
-The outline frozen with the RTL is derived in the following table.
+output registers under the result pins, and the learn unit to the east. A
+column at the west end holds the four result banks upright, stacked from the
+north edge down with 2 um between them and their pins facing west. The lane
+of 25.4 um west of the banks and the column's south end below them stay free
+for the command logic, the banks' address and read-data wires and the west
+pins, and a channel of 8 um separates the banks from the first group. The
+sixteen age interval registers, which every group reads, stand in a region
+of 60 x 20 um under the middle of the group row. The outline is derived in
+the following table.
 
 ==========================================  ==============
 Item                                        Value
 ==========================================  ==============
 Groups, 4 x 160.92 um                       643.68 um
 Channels, 3 x 10.152 um                     30.46 um
-West column                                 25.06 um
-Width                                       699.19 um
-Height, 194.40 um group and 72.09 um strip  266.49 um
-Area                                        186,328 um2
-Aspect ratio                                2.62
+West column                                 50.11 um
+Width                                       724.25 um
+Height, 194.40 um group and 50.22 um strip  244.62 um
+Area                                        177,166 um2
+Aspect ratio                                2.96
 ==========================================  ==============
 
-The key broadcast and the returns run east and west in the strip only, because
-the groups own M1 to M6 and M8 and M9 carry power.
+The requirements ask for a rectangle about three times as wide as it is tall.
+The project reads this as an aspect within 5% of 3, from 2.85 to 3.15. The
+floorplan check holds the placed top to that range, and the targets check
+measures it on the routed top. The area stays below the outline frozen with
+the RTL, 186,330 um2.
 
-The aspect of 2.62 falls short of the requirements' rectangle about three
-times as wide as it is tall, and stands as an open item. The strip is set by
-the upright result banks, which are 42 um tall and block M1 to M4 under the
-groups' pin rows. Three floorplans with a strip of 44 or 50 um were judged at
-global route (run R14), and are listed in the following table.
+The key broadcast and the returns run east and west in the strip only, because
+the groups own M1 to M6 and M8 and M9 carry power. The banks' 139 pins each
+are reached along the lane, and their address and read data cross the strip
+to the middle of the die. The merge's last stage stays in the middle of the
+strip, because a register by the column would be about 575 um from the
+easternmost group's return pins, and the bank stage carries the wire from the
+merge to the column. The result output registers stay by the result pins, and
+the banks' read data carries the wire back to them in a full cycle.
+
+Release 1.0 had the banks in facing pairs in the strip under the groups' pin
+rows. Their height of 42 um, with M1 to M4 blocked, set a strip of 72 um and
+an outline of 699.19 x 266.49 um, aspect 2.62. The floorplans tried for an
+outline nearer 3:1 are listed in the following table. The first three were
+judged at global route only, before the groups' edge obstructions (run R14).
+The fourth was routed through detailed routing with them (run R18).
 
 ======================================  ======  =========================================
 Floorplan                               Aspect  Outcome
 ======================================  ======  =========================================
-Banks in a 50 um west column            2.96    setup -418 ps, banks clocked 630 ps ahead
-                                                of the merge registers that drive them
+Banks in a 50 um west column, tapped    2.96    setup -418 ps at global route, banks
+on the nearest early tree net                   clocked 630 ps ahead of the merge
+                                                registers that drive them (R14)
 Banks turned on their side, 50 um       2.86    routed globally at -4.3 ps, no access
-                                                point for any bank pin
-Turned banks, 44 um strip               2.98    setup -118 ps on the key broadcast
+                                                point for any bank pin (R14)
+Turned banks, 44 um strip               2.98    setup -118 ps on the key broadcast (R14)
+Banks in a 50 um west column, clock     2.96    routed with no violation (R18), signed
+branch held at SS and FF                        off at every level (R19)
 ======================================  ======  =========================================
 
-Both 50 um trials routed globally without overflow, so the strip's wires
-fit in 50 um once the banks block less of it. The kit's SRAM view can be
-used upright only, because its M4 pins lie under its own M4 obstruction on
-any horizontal edge.
+The kit's SRAM view can be used upright only, because its M4 pins lie under
+its own M4 obstruction on any horizontal edge.
 
 The grid's via stacks on each group's edge rails reach up to 23 nm past the
 group's outline, which the group's abstract does not show. The top's
@@ -623,7 +640,9 @@ Scan, ``scan_en``, ``test_mode``      west
 ``clk``, ``rst_n``, ``hclk``          west
 ====================================  ============  =========================================
 
-The south order is the port order of the ingress pipeline.
+The south order is the port order of the ingress pipeline. The west pins
+start 2 um above the south corner and end at 63.8 um, below the lowest result
+bank at 68.6 um, so that no AHB or scan wire crosses a bank.
 
 9 Clocking and scan
 ===================
@@ -637,6 +656,27 @@ six fewer hold cells, so the lead stays at 10 ps, and 97 of the 1,104 SRAM
 inputs of a group carry hold cells (run R04). These figures rest on the SRAM
 Liberty's one typical table and are estimates. ``hclk`` serves only the west
 column.
+
+The top's result banks stand in the west column, while the registers that
+drive their inputs and take their read data stand in the middle of the strip,
+about 300 to 500 um away. Every tree net near the column reaches it 60 to 160
+ps after those registers at SS, so each bank gets a clock branch of its own
+from an earlier tree net or from the clock port's net: BUFx12 repeaters every
+60 um towards the column, then delay cells next to the bank's own clock
+buffer. The branch is fitted to arrive 10 ps ahead of the mean of the bank's
+own registers at SS and at FF. A branch tuned at one corner drifts at the
+other, because the tree's mix of wire and cell delay differs from the
+branch's, so the delay cells mix RVT and SLVT thresholds, whose delays grow by
+different ratios from FF to SS (about 1.95 and 1.65 against the registers'
+1.77). The clock tree stage fits the branches on placement estimates, which
+read the tree's long wires slower than the routed extraction does, so a
+branch can come late on the routed top. A stage after routing measures each
+corner alone on the extracted top and takes off the delay cells that bring
+the lead nearest 10 ps at the worse corner (run R18). The same stage moves
+any port register whose clock arrives more than 40 ps from the mean of its
+clock's port registers to the feed of a nearby leaf, one buffer up, because
+the leaves by the column come late and sign-off bounds that spread to 5% of
+the period.
 
 Register banks that are idle in most cycles are clock gated through
 ``uft_clock_gate``, whose ICG has its SE pin on ``scan_en``. The read registers
