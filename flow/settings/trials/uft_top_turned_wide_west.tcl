@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The top's settings, with the floorplan of the trial in place of its own.
+# R14 ran it on release 1.0's top settings; on release 1.1's it also takes
+# their clock branches, pin centres and broadcast region.
 source flow/settings/uft_top.tcl
 
 # The trials ran before the groups' edge metal became obstructions (R13).
