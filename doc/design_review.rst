@@ -142,10 +142,11 @@ following table. Each is covered by the routed top of run R18.
 =====  ==========================================  ========  ==============================================  ====================================================
 ID     Failing case                                Severity  Fix                                             Covered by
 =====  ==========================================  ========  ==============================================  ====================================================
-DR-22  Result output registers by the column,      serious   The output registers stay by the result pins,   The sign-off port budget check on ``res_*`` in the
-       about 350 um from the ``res_*`` pins, leave           and the banks' read data carries the wire       routed top, and the worst bank-to-output path, both
-       4 to 44 ps of the 410 ps output budget                back to them in a full cycle.                   quoted in R18.
-       before the margin and the port skew.
+DR-22  Result output registers by the column,      serious   The output registers stay by the result         The sign-off port budget check on ``res_*`` in the
+       about 350 um from the ``res_*`` pins,                 pins, and the banks' read data carries          routed top, and the worst bank-to-output path, both
+       leave 4 to 44 ps of the 410 ps output                 the wire back to them in a full cycle.          quoted in R18.
+       budget before the margin and the port
+       skew.
 DR-23  A merge register by the column is about     serious   The merge's last stage stays in the middle of   The routed top's worst merge-to-bank and group-return
        575 um from group 3's return pins and                 the strip, and the bank stage carries the       paths at SS, quoted in R18.
        misses one cycle by about 90 ps.                      wire to the column.

@@ -312,18 +312,18 @@ listed in the following table. The top's figures count its own registers only.
 =============  =====  ======================================  ====================  =====
 Level          Clock  Figure                                  Value                 Run
 =============  =====  ======================================  ====================  =====
-``uft_group``  clk    clock latency, SS and FF                334.3 ps, 176.9 ps    R16
-``uft_group``  clk    clock skew                              57.2 ps               R16
-``uft_group``  clk    port-register skew                      21.2 ps               R16
-``uft_top``    clk    clock latency, SS and FF                865.6 ps, 471.2 ps    R16
-``uft_top``    hclk   clock latency, SS and FF                313.5 ps, 177.0 ps    R16
-``uft_top``    both   clock skew                              53.0 ps               R16
-``uft_top``    clk    port-register skew                      23.6 ps               R16
+``uft_group``  clk    clock latency, SS and FF                334.3 ps, 176.9 ps    R19
+``uft_group``  clk    clock skew                              57.2 ps               R19
+``uft_group``  clk    port-register skew                      21.2 ps               R19
+``uft_top``    clk    clock latency, SS and FF                866.6 ps, 477.6 ps    R19
+``uft_top``    hclk   clock latency, SS and FF                334.8 ps, 185.9 ps    R19
+``uft_top``    both   clock skew                              105.4 ps              R19
+``uft_top``    clk    port-register skew                      42.7 ps               R19
 =============  =====  ======================================  ====================  =====
 
 The top's ``clk`` latency includes the groups' own insertion delay, to which
 it is balanced. The ECO leaves the group's clock tree as it is, and the ECO
-group's figures differ from the base's by under 0.5 ps (run R16).
+group's figures differ from the base's by under 0.5 ps (run R19).
 
 6 Power
 =======
@@ -340,10 +340,10 @@ draw about 30 mW.
 ============================  ========  ==========  ======================  =====
 Level                         Revision  Power       Current, VDD and VSS    Run
 ============================  ========  ==========  ======================  =====
-``uft_group``                 base      60.2 mW     86 mA                   R16
-``uft_group``                 ECO       60.2 mW     86 mA                   R16
-``uft_top`` with four groups  base      271.2 mW    387 mA                  R16
-``uft_top`` with four groups  ECO       271.2 mW    387 mA                  R16
+``uft_group``                 base      60.2 mW     86 mA                   R19
+``uft_group``                 ECO       60.2 mW     86 mA                   R19
+``uft_top`` with four groups  base      272.4 mW    389 mA                  R19
+``uft_top`` with four groups  ECO       272.4 mW    389 mA                  R19
 ============================  ========  ==========  ======================  =====
 
 6.2 IR-drop budget
@@ -356,11 +356,11 @@ two levels add. The shares and the drops are listed in the following table.
 ==========================  =====  ====================================  =====
 Level                       Share  Drop, ``VDD`` and ``VSS``             Run
 ==========================  =====  ====================================  =====
-``uft_group``, base         0.5%   0.472%, 0.345%                        R16
-``uft_group``, ECO          0.5%   0.472%, 0.345%                        R16
-``uft_top``, base           2.0%   1.329%, 1.355%                        R16
-``uft_top``, ECO            2.0%   1.329%, 1.355%                        R16
-Sum, base                   2.5%   1.80% ``VDD``, 1.70% ``VSS``          R16
+``uft_group``, base         0.5%   0.472%, 0.345%                        R19
+``uft_group``, ECO          0.5%   0.472%, 0.345%                        R19
+``uft_top``, base           2.0%   1.181%, 1.254%                        R19
+``uft_top``, ECO            2.0%   1.181%, 1.254%                        R19
+Sum, base                   2.5%   1.65% ``VDD``, 1.60% ``VSS``          R19
 ==========================  =====  ====================================  =====
 
 The top's drop was computed with the chip's bumps as a 16 um pad every 40 um
@@ -393,7 +393,7 @@ the RTL does not. Each group's chains hold 1,222, 1,222, 1,222 and 1,223
 registers, so the top's chains 0 to 15 hold the same, and its own chains 16
 to 19 hold 1,105, 1,105, 1,106 and 327. The ECO keeps the group's chains as
 they are. The scan-shift check passed on all 24 chains of both revisions, the
-group's 4 and the top's 20 (run R16).
+group's 4 and the top's 20 (run R19).
 
 8 Revisions
 ===========
@@ -412,7 +412,7 @@ returns the static copy queues no refresh and, by section 2.2, sends no learn.
 The layout change is a script on the routed base group. It adds a mask of 18
 cells in front of the select and 11 clones of gates that also feed the engine or
 the scan chains, and sizes the new paths: 81 cells added and 14 moved, 95
-against a limit of 300, with 99 resized and 11 removed (run R16). The group's
+against a limit of 300, with 99 resized and 11 removed (run R19). The group's
 macros, pins, pin order, outline, power grid and clock tree stay as they are,
 and the top's layout does not change. The routed ECO group is proven equal to
 the patched RTL, by the sign-off command and by the project's own proof.
@@ -433,13 +433,13 @@ The sign-off verdicts of the revisions are listed in the following table.
 Level          Base                                   ECO
 =============  =====================================  =====================================
 ``uft_group``  ``SIGNOFF PASS``, setup +21.0 ps,      ``SIGNOFF PASS``, setup +20.8 ps,
-               hold +13.8 ps (run R16)                hold +13.8 ps (run R16)
-``uft_top``    ``SIGNOFF PASS``, setup +66.2 ps,      ``SIGNOFF PASS``, setup +65.9 ps,
-               hold +13.5 ps (run R16)                hold +13.5 ps (run R16)
+               hold +13.8 ps (run R19)                hold +13.8 ps (run R19)
+``uft_top``    ``SIGNOFF PASS``, setup +11.1 ps,      ``SIGNOFF PASS``, setup +11.1 ps,
+               hold +9.9 ps (run R19)                 hold +9.9 ps (run R19)
 =============  =====================================  =====================================
 
 Flat timing across both levels, scan shift, the reset check and the targets
-pass in both revisions (run R16).
+pass in both revisions (run R19).
 
 9 Hand-off
 ==========

@@ -44,6 +44,11 @@ R17  ``uft_group``  SIGNOFF PASS           +21.0   0         +13.8  0         0 
 R17  ECO group      SIGNOFF PASS           +20.8   0         +13.8  0         0       15,333
 R17  ``uft_top``    SIGNOFF PASS           +66.2   0         +13.5  0         0       131,377 (j)
 R17  ECO top        SIGNOFF PASS           +65.9   0         +13.5  0         0       131,377 (j)
+R18  ``uft_top``    routed, trimmed (e)    +53.6   0         +12.9  11 (l)    0       177,166 (g)
+R19  ``uft_group``  SIGNOFF PASS           +21.0   0         +13.8  0         0       15,327
+R19  ECO group      SIGNOFF PASS           +20.8   0         +13.8  0         0       15,333
+R19  ``uft_top``    SIGNOFF PASS           +11.1   0         +9.9   0         0       131,570 (j)
+R19  ECO top        SIGNOFF PASS           +11.1   0         +9.9   0         0       131,570 (j)
 ===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -65,4 +70,8 @@ run, with the sign-off command's figures. (j) The top's cell and macro area
 with the groups as macros, as in R10. (k) After a change of its configuration;
 on ``2c6bf27`` only frozen and goals had failed, from the configuration.
 R17 is one ``make signoff`` of commit ``8e23cd7`` from a clean checkout,
-which rebuilt R16's databases byte for byte and passed all four levels.
+which rebuilt R16's databases byte for byte and passed all four levels. R18
+is the top with the result banks in the west column (aspect 2.96); (l)
+tracks left over at the end of global routing, which the detailed router
+closed. R19 is one ``make signoff`` of commit ``269298a``, release 1.1's
+closing run.

@@ -31,33 +31,33 @@ uft_group-eco,timed_endpoints,22436
 uft_group-eco,wire_length_um,462771
 uft_top,bench_cycles,18651
 uft_top,bench_lookup_mlps,1100.1
-uft_top,cell_area_um2,3437.15
-uft_top,core_area_um2,186328
-uft_top,die_area_um2,186328
+uft_top,cell_area_um2,3629.44
+uft_top,core_area_um2,177166
+uft_top,die_area_um2,177166
 uft_top,excepted_endpoints,4304
 uft_top,exceptions,14
-uft_top,hold_slack_ns,0.013464
+uft_top,hold_slack_ns,0.009868
 uft_top,max_delays_ns,0.9
 uft_top,multicycles,3
 uft_top,period_ns,0.909
-uft_top,power_mw,271.227
-uft_top,setup_slack_ns,0.06623
+uft_top,power_mw,272.359
+uft_top,setup_slack_ns,0.011099
 uft_top,synth_cells,12331
 uft_top,timed_endpoints,20120
-uft_top,wire_length_um,732766
+uft_top,wire_length_um,778550
 uft_top-eco,bench_cycles,18651
 uft_top-eco,bench_lookup_mlps,1100.1
-uft_top-eco,cell_area_um2,3437.15
-uft_top-eco,core_area_um2,186328
-uft_top-eco,die_area_um2,186328
+uft_top-eco,cell_area_um2,3629.44
+uft_top-eco,core_area_um2,177166
+uft_top-eco,die_area_um2,177166
 uft_top-eco,excepted_endpoints,4304
 uft_top-eco,exceptions,14
-uft_top-eco,hold_slack_ns,0.013464
+uft_top-eco,hold_slack_ns,0.009868
 uft_top-eco,max_delays_ns,0.9
 uft_top-eco,multicycles,3
 uft_top-eco,period_ns,0.909
-uft_top-eco,power_mw,271.24
-uft_top-eco,setup_slack_ns,0.065927
+uft_top-eco,power_mw,272.372
+uft_top-eco,setup_slack_ns,0.011099
 uft_top-eco,synth_cells,12331
 uft_top-eco,timed_endpoints,20120
-uft_top-eco,wire_length_um,732766
+uft_top-eco,wire_length_um,778550
