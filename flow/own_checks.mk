@@ -256,6 +256,40 @@ cell-classes:
 
 $(foreach case,$(CELL_CLASS_CASES),$(eval $(call own_case,$(case),$(basename $(notdir $(case))))))
 
+# ---------------------------------------------------------------- clock figures and hold paths
+
+# Reports, not checks, on a routed level, each corner alone: the clock
+# arrival, skew, port-register spread, gated branches and bank leads; and
+# the worst path through each hold cell, summed by class.
+REPORT_CORNERS ?= SS TT FF
+REPORT_ENV      = SETTINGS=flow/settings/$(1).tcl BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+                  SDC_FILE=constraints/$(1)_func.sdc INPUT_DB=$(BUILD)/$(1)/6_final.odb CORNER=$(2) \
+                  SPEF=$(BUILD)/$(1)/6_final_$(2).spef
+
+.PHONY: clock-figures hold-paths
+
+clock-figures: $(foreach level,uft_group uft_top,$(foreach corner,SS FF,$(BUILD)/$(level)/reports/clock_figures_$(corner).txt))
+	@for report in $^; do cat $$report; echo; done
+
+hold-paths: $(foreach level,uft_group uft_top,$(BUILD)/$(level)/reports/hold_classes.txt)
+	@for report in $^; do echo "== $$report"; cat $$report; echo; done
+
+define level_reports
+$(BUILD)/$(1)/reports/clock_figures_%.txt: scripts/clock_figures.tcl $(BUILD)/$(1)/6_final.odb
+	env $$(call REPORT_ENV,$(1),$$*) REPORT=$$@ $(LAYOUT_PNR) -exit scripts/clock_figures.tcl \
+	  > $(BUILD)/$(1)/clock_figures_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/clock_figures_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/reports/hold_paths_%.tsv: scripts/hold_paths.tcl $(BUILD)/$(1)/6_final.odb
+	env $$(call REPORT_ENV,$(1),$$*) REPORT=$$@ $(LAYOUT_PNR) -exit scripts/hold_paths.tcl \
+	  > $(BUILD)/$(1)/hold_paths_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/hold_paths_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/reports/hold_classes.txt: scripts/hold_classes.py $(foreach corner,$(REPORT_CORNERS),$(BUILD)/$(1)/reports/hold_paths_$(corner).tsv)
+	$(PYTHON) scripts/hold_classes.py --target 5 \
+	  $(foreach corner,$(REPORT_CORNERS),--corner $(corner) $(BUILD)/$(1)/reports/hold_paths_$(corner).tsv) > $$@
+endef
+
+$(foreach level,uft_group uft_top,$(eval $(call level_reports,$(level))))
+
 # ---------------------------------------------------------------- SRAM clock leads
 
 # The top's result banks against the registers that drive and read them, on
