@@ -25,9 +25,14 @@ SDC_uft_top   := constraints/uft_top_func.sdc constraints/uft_top_crossings.sdc 
 SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 EQUIV_SCRIPTS := tools/equiv/job.yaml.in tools/equiv/prepare_netlist.py
 
-# Hand-off views of the group, written by the layout. The top is synthesized
-# against the slow view once it exists, and against a bare box before that.
-GROUP_VIEW_LIB           ?= $(BUILD)/uft_group/uft_group_SS.lib
+# The top is synthesized against fixed budgets of the group's interface,
+# taken from release 1.1's slow view, so that its netlist does not move with
+# the group's clock tree and hold cells. Placement, repair and sign-off read
+# the group's built views. make group-budget GROUP_BUDGET_VIEW=FILE writes
+# the table again from another view.
+GROUP_BUDGET             := constraints/uft_group_budget.tsv
+GROUP_BUDGET_LIB         := $(BUILD)/uft_top/uft_group_budget.lib
+GROUP_BUDGET_VIEW        ?=
 PLACED_NETLIST_uft_group ?= $(BUILD)/uft_group/3_place.v
 PLACED_DEF_uft_group     ?= $(BUILD)/uft_group/3_place.def
 PLACED_DEF_uft_top       ?= $(BUILD)/uft_top/3_place.def
@@ -64,11 +69,21 @@ $(BUILD)/uft_group/synth.inputs: FORCE
 $(BUILD)/uft_group/synth.v: $(BUILD)/uft_group/synth.inputs
 	$(call synthesize,uft_group,$(BUILD)/uft_group,$(RTL_uft_group),constraints/uft_group_func.sdc,,)
 
-$(BUILD)/uft_top/synth.inputs: FORCE
-	$(call stamp,$(SYNTH_VERSION),$(RTL_uft_top) $(SDC_uft_top) $(SYNTH_SCRIPTS) $(wildcard $(GROUP_VIEW_LIB)))
+$(BUILD)/uft_top/synth.inputs: $(GROUP_BUDGET_LIB) FORCE
+	$(call stamp,$(SYNTH_VERSION),$(RTL_uft_top) $(SDC_uft_top) $(SYNTH_SCRIPTS) $(GROUP_BUDGET_LIB))
 
 $(BUILD)/uft_top/synth.v: $(BUILD)/uft_top/synth.inputs
-	$(call synthesize,uft_top,$(BUILD)/uft_top,$(RTL_uft_top),constraints/uft_top_func.sdc,uft_group,$(wildcard $(GROUP_VIEW_LIB)))
+	$(call synthesize,uft_top,$(BUILD)/uft_top,$(RTL_uft_top),constraints/uft_top_func.sdc,uft_group,$(GROUP_BUDGET_LIB))
+
+$(GROUP_BUDGET_LIB): scripts/group_budget.py $(GROUP_BUDGET)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/group_budget.py liberty $(GROUP_BUDGET) -o $@
+
+.PHONY: group-budget
+group-budget:
+	@test -n "$(GROUP_BUDGET_VIEW)" || { echo "GROUP_BUDGET_VIEW names the group's slow view to take the budgets from"; exit 1; }
+	$(PYTHON) scripts/group_budget.py table $(GROUP_BUDGET_VIEW) -o $(GROUP_BUDGET) \
+	  --note "the SS view of release 1.1's uft_group (run R19, make views-group at 269298a)"
 
 # ---------------------------------------------------------------- equivalence
 
