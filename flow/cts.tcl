@@ -197,7 +197,11 @@ estimate_parasitics -placement
 repair_limits
 repair_timing -setup -setup_margin $SETUP_MARGIN
 set before [instance_names]
-repair_timing -hold -hold_margin $HOLD_MARGIN
+# A level that repairs hold only on global routes leaves it here, because
+# setup repair there took out or sped up what this stage added.
+if {![info exists HOLD_AT_CTS] || $HOLD_AT_CTS} {
+  repair_hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -22,10 +22,10 @@ stage_reports 5_1_global $corners
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold
 source [file join $flow_dir port_buffers.tcl]
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing

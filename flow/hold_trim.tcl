@@ -1,19 +1,21 @@
 # ----------------------------------------------------------------------------
-# hold_trim.tcl : surplus hold and clock branch delay off the routed top
+# hold_trim.tcl : surplus hold and clock branch delay off a routed level
 # ----------------------------------------------------------------------------
 
 # Hold buffers are added on global routes, in one session with every corner,
 # where the port budgets' reference register is not the one that sign-off
-# picks one corner at a time. On the routed top some key input paths then
-# carry 80 to 140 ps more hold delay than FF needs and miss setup at SS.
-# Each corner is measured alone on the routed database, as sign-off does,
-# and the edit takes off only what keeps hold met at both corners. A second
-# round takes what the first round's moves of clock pins left.
+# picks one corner at a time, and where many paths read 10 to 30 ps slower
+# than extracted. Each corner is measured alone on the routed database, as
+# sign-off does, and the edit takes off only what keeps hold met at every
+# measured corner. On the top only paths that miss setup lose cells; a
+# level with TRIM_HOLD_ALL loses them at every endpoint behind a hold cell.
+# A second round takes what the first round's moves of clock pins left.
 #
 # The SRAM clock branches are fitted before routing, where the estimates
 # read the tree's long wires about 90 ps slower at SS than the extraction
 # of the routed wires, and the branches' delay cells about as they are. So
 # the branches come late, and their surplus delay cells come off here too.
+
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_dir reports.tcl]
@@ -196,7 +198,7 @@ proc read_path {text} {
   set slack ""
   foreach line [split $text \n] {
     if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/Y\s+\((\S+)\)} $line -> delay pin master]} {
-      if {[regexp {^hold\d+$} $pin] && [string match BUF* $master]} {
+      if {[regexp {^hold\d+$} $pin] && [regexp {^(BUF|HB)} $master]} {
         lappend buffers $pin $delay
       }
     } elseif {[regexp {^\s*([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> value]} {
@@ -222,6 +224,21 @@ if {$step eq "measure"} {
       }
     }
     close $handle
+  } elseif {[info exists TRIM_HOLD_ALL] && $TRIM_HOLD_ALL} {
+    # Every endpoint behind a hold cell
+    set found [dict create]
+    foreach cell [get_cells hold*] {
+      if {![regexp {^hold\d+$} [get_full_name $cell]]} {
+        continue
+      }
+      foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[string first / $name] >= 0} {
+          dict set found $name 1
+        }
+      }
+    }
+    set endpoints [lsort [dict keys $found]]
   } else {
     with_output_to_variable text {report_checks -path_delay max -slack_max $TRIM_SETUP_TARGET \
       -group_path_count 10000 -endpoint_path_count 1 -format end}
@@ -279,8 +296,15 @@ proc read_measure {path} {
   return $found
 }
 
-set slow [read_measure $build_dir/reports/5_5_trim${round}_SS.txt]
-set fast [read_measure $build_dir/reports/5_5_trim${round}_FF.txt]
+# Every measured corner keeps its hold margin. Port moves and branches are
+# judged at the first and the last, the slow and the fast corner.
+set trim_corners [expr {[info exists ::env(TRIM_CORNERS)] ? $::env(TRIM_CORNERS) : {SS FF}}]
+set measures [dict create]
+foreach trim_corner $trim_corners {
+  dict set measures $trim_corner [read_measure $build_dir/reports/5_5_trim${round}_$trim_corner.txt]
+}
+set slow [dict get $measures [lindex $trim_corners 0]]
+set fast [dict get $measures [lindex $trim_corners end]]
 set report [open $build_dir/reports/5_5_trim$round.rpt w]
 # Each port register beyond PORT_SKEW_TARGET moves to the candidate net
 # whose arrival stands nearest its clock's mean at the worse corner, if that
@@ -335,8 +359,13 @@ puts $report [format "%-36s %8s %8s %8s %5s %8s" endpoint setup_SS hold_SS hold_
 set taken {}
 dict for {endpoint entry} [dict get $slow setup] {
   lassign $entry setup_slack path_buffers
-  lassign [dict get $slow hold $endpoint] hold_slow slow_buffers
-  lassign [dict get $fast hold $endpoint] hold_fast fast_buffers
+  set holds [dict create]
+  set costs [dict create]
+  foreach trim_corner $trim_corners {
+    lassign [dict get $measures $trim_corner hold $endpoint] hold buffers
+    dict set holds $trim_corner $hold
+    dict set costs $trim_corner $buffers
+  }
 
   # A capture register that moves to an earlier clock net loses setup and
   # gains hold by as much.
@@ -344,35 +373,42 @@ dict for {endpoint entry} [dict get $slow setup] {
   if {[dict exists $shifts $register]} {
     lassign [dict get $shifts $register] shift_slow shift_fast
     set setup_slack [expr {$setup_slack + $shift_slow}]
-    set hold_slow [expr {$hold_slow - $shift_slow}]
-    set hold_fast [expr {$hold_fast - $shift_fast}]
+    dict set holds [lindex $trim_corners 0] [expr {[dict get $holds [lindex $trim_corners 0]] - $shift_slow}]
+    dict set holds [lindex $trim_corners end] [expr {[dict get $holds [lindex $trim_corners end]] - $shift_fast}]
   }
-  set need [expr {$TRIM_SETUP_TARGET - $setup_slack}]
-  set room_slow [expr {$hold_slow - $TRIM_HOLD_MARGIN}]
-  set room_fast [expr {$hold_fast - $TRIM_HOLD_MARGIN}]
+  if {[info exists TRIM_HOLD_ALL] && $TRIM_HOLD_ALL} {
+    set need Inf
+  } else {
+    set need [expr {$TRIM_SETUP_TARGET - $setup_slack}]
+  }
+  set rooms [dict map {trim_corner hold} $holds {expr {$hold - $TRIM_HOLD_MARGIN}}]
 
-  # The slowest buffers at SS go first, while both corners keep their margin.
+  # The slowest buffers at SS go first, while every corner keeps its margin.
   set gain 0.0
   set count 0
   foreach {name delay} [lsort -stride 2 -index 1 -real -decreasing $path_buffers] {
     if {$gain >= $need || $name in $taken} {
       continue
     }
-    if {![dict exists $slow_buffers $name] || ![dict exists $fast_buffers $name]} {
+    set fits 1
+    foreach trim_corner $trim_corners {
+      if {![dict exists $costs $trim_corner $name] ||
+          [dict get $costs $trim_corner $name] > [dict get $rooms $trim_corner]} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
       continue
     }
-    set cost_slow [dict get $slow_buffers $name]
-    set cost_fast [dict get $fast_buffers $name]
-    if {$cost_slow > $room_slow || $cost_fast > $room_fast} {
-      continue
+    foreach trim_corner $trim_corners {
+      dict set rooms $trim_corner [expr {[dict get $rooms $trim_corner] - [dict get $costs $trim_corner $name]}]
     }
-    set room_slow [expr {$room_slow - $cost_slow}]
-    set room_fast [expr {$room_fast - $cost_fast}]
     set gain [expr {$gain + $delay}]
     lappend taken $name
     incr count
   }
-  puts $report [format "%-36s %8.1f %8.1f %8.1f %5d %8.1f" $endpoint $setup_slack $hold_slow $hold_fast $count $gain]
+  puts $report [format "%-36s %8.1f %8.1f %8.1f %5d %8.1f" $endpoint $setup_slack \
+    [dict get $holds [lindex $trim_corners 0]] [dict get $holds [lindex $trim_corners end]] $count $gain]
 }
 puts "hold trim: [llength $taken] buffers to take off"
 

@@ -104,9 +104,10 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	env $$($(1)_ENV) INPUT_DB=$$($(1)_DIR)/4_cts.odb $(LAYOUT_PNR) -exit flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/5_route.log; exit 1; }
 
-# A level that sets $(1)_HOLD_TRIM takes surplus hold buffers off the paths
-# that miss setup on its routed database, each corner measured alone.
+# A level that sets $(1)_HOLD_TRIM takes surplus hold buffers off its routed
+# database, each corner of $(1)_TRIM_CORNERS measured alone.
 $(1)_ROUTED := $$($(1)_DIR)/$$(if $$($(1)_HOLD_TRIM),5_trim,5_route).odb
+$(1)_TRIM_CORNERS ?= SS FF
 
 $$($(1)_DIR)/5_trim.stamp: flow/hold_trim.tcl flow/reports.tcl $$($(1)_DIR)/5_route.odb $$($(1)_COMMON) layout-force
 	$$(layout_stamp)
@@ -114,13 +115,14 @@ $$($(1)_DIR)/5_trim.odb: $$($(1)_DIR)/5_trim.stamp
 	@input=$$($(1)_DIR)/5_route.odb; \
 	for round in 1 2; do \
 	  output=$$$$([ $$$$round = 2 ] && echo 5_trim || echo 5_trim_$$$$round); \
-	  for corner in SS FF; do \
+	  for corner in $$($(1)_TRIM_CORNERS); do \
 	    env $$($(1)_ENV) INPUT_DB=$$$$input CORNER=$$$$corner TRIM_STEP=measure TRIM_ROUND=$$$$round \
-	      $$$$([ $$$$corner = FF ] && echo TRIM_ENDPOINTS=$$($(1)_DIR)/reports/5_5_trim$$$${round}_SS.txt) \
+	      $$$$([ $$$$corner != $$(firstword $$($(1)_TRIM_CORNERS)) ] && echo TRIM_ENDPOINTS=$$($(1)_DIR)/reports/5_5_trim$$$${round}_$$(firstword $$($(1)_TRIM_CORNERS)).txt) \
 	      $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim$$$${round}_$$$$corner.log 2>&1 \
 	      || { tail -n 20 $$($(1)_DIR)/5_5_trim$$$${round}_$$$$corner.log; exit 1; }; \
 	  done; \
 	  env $$($(1)_ENV) INPUT_DB=$$$$input TRIM_STEP=edit TRIM_ROUND=$$$$round TRIM_OUTPUT=$$$$output \
+	    TRIM_CORNERS='$$($(1)_TRIM_CORNERS)' \
 	    $(LAYOUT_PNR) -exit flow/hold_trim.tcl > $$($(1)_DIR)/5_5_trim$$$$round.log 2>&1 \
 	    || { tail -n 20 $$($(1)_DIR)/5_5_trim$$$$round.log; exit 1; }; \
 	  grep -h 'hold trim\|router violations' $$($(1)_DIR)/5_5_trim$$$$round.log; \
@@ -189,6 +191,11 @@ uft_top_GDS    := $(BUILD)/uft_group/6_final.gds
 GROUP_NETLIST ?= $(BUILD)/uft_group/synth.v
 GROUP_SDC     := constraints/uft_group_func.sdc constraints/uft_ocv.sdc
 
+# On global routes the group's hold repair reads many scan links 10 to 30 ps
+# worse than the extracted layout does, so its surplus comes off there. Its
+# input ports bind at TT, which is measured too.
+uft_group_HOLD_TRIM    := 1
+uft_group_TRIM_CORNERS := SS TT FF
 $(eval $(call layout_level,uft_group,$(GROUP_NETLIST),$(GROUP_SDC),))
 
 GROUP_VIEWS := $(BUILD)/uft_group/uft_group.lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/uft_group/uft_group_$(corner).lib)

@@ -110,6 +110,22 @@ proc repair_limits {} {
   }
 }
 
+# Hold repair may take the delay cells that HOLD_CELLS names, which no
+# other repair uses.
+proc repair_hold {} {
+  set delay_cells {}
+  if {[info exists ::HOLD_CELLS]} {
+    foreach name $::HOLD_CELLS {
+      lappend delay_cells {*}[get_lib_cells */$name]
+    }
+    unset_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin $::HOLD_MARGIN
+  if {[llength $delay_cells]} {
+    set_dont_use $delay_cells
+  }
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
   puts [format "stage %s: %.1f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Every port that switches must meet a buffer first. This runs after hold
-# repair, whose delay buffers already stand on most input ports, because a
-# buffer on every port cost the port paths 20 ps.
+# repair, whose buffers and delay cells already stand on most input ports,
+# because a buffer on every port cost the port paths 20 ps.
 set port_master [[ord::get_db] findMaster $PORT_BUFFER]
 set port_buffers 0
 set port_buffer_names {}
@@ -21,7 +21,7 @@ foreach port [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set is_driver [expr {[$iterm getIoType] eq "OUTPUT"}]
     set driven [expr {$driven || $is_driver}]
-    if {$is_driver == $output && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {$is_driver == $output && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set buffered 0
     }
   }

@@ -68,12 +68,17 @@ set SPARE_TIE            TIELOx1_ASAP7_75t_R
 set SPARE_CELLS          {NAND2x1 8 NOR2x1 8 INVx1 8 AO22x1 4 OAI21x1 4}
 
 # ---------------------------------------------------------------- clock tree
+# SLVT tree cells: with RVT the tree reached the registers after 334 ps at
+# SS, with the same clusters in SLVT after 210 to 240 ps (R20, R21). The
+# tree is built without looking at the data paths, because the timing-driven
+# tree spent skew on purpose and spread 40 ps once routed, against 26.
 set CTS_WIRE_LAYER       M5
-set CTS_BUFFERS          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_R
+set CTS_BUFFERS          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE     24
 set CTS_CLUSTER_DIAMETER 40
 set CTS_NDR              half
+set CTS_NO_TIMING        1
 set SRAM_MASTERS         fakeram_256x128
 set SRAM_CLOCK_PIN       clk
 # The plan's lead of 50 ps was tried: at 30 ps the write paths into the
@@ -81,22 +86,54 @@ set SRAM_CLOCK_PIN       clk
 # fewer hold cells. At 10 ps they keep their slack and the macros' 50 ps
 # hold still needs few delay cells.
 set SRAM_CLOCK_LEAD      10
-set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_R
+set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_SL
 set SRAM_BUFFER_PS       20
 set SRAM_TAP_PS_PER_UM   0.2
-set SRAM_TAP_TRIES       10
+set SRAM_TAP_TRIES       16
+# Each bank is fitted at SS and FF against its own 286 registers. Fitted at
+# FF alone against all registers, the banks of the far pairs took their
+# clock up to 98 ps early at SS (R20).
+set SRAM_TAP_LEAVES      own
+set SRAM_TAP_PASSES      2
+set SRAM_TAP_TOLERANCE   8
+set SRAM_TAP_REACH_UM    160
+set SRAM_BRANCH_REACH_UM 300
+set SRAM_BRANCH_SOURCES  4
+set SRAM_BRANCH_ROUNDS   4
+set SRAM_BRANCH_SPACING_UM 60
+set SRAM_BRANCH_REPEATER BUFx12_ASAP7_75t_SL
+set SRAM_BRANCH_PS_PER_UM {0.8 0.5}
+set SRAM_DELAY_STAGES    40
+set SRAM_DELAY_CELLS     {HB4xp67_ASAP7_75t_R 20  HB4xp67_ASAP7_75t_SL 24  BUFx2_ASAP7_75t_R 4  BUFx2_ASAP7_75t_SL 4}
 
 # ---------------------------------------------------------------- repair
 # The typical corner is repaired too, because sign-off found input hold
-# 0.8 ps short there with the slow and fast corners alone.
+# 0.8 ps short there with the slow and fast corners alone. Hold is repaired
+# once, on global routes: after the tree it was repaired on placement
+# estimates, and the setup repair on global routes then resized and took out
+# what it added (R20). Delay cells serve hold repair, which then needs
+# fewer cells (R21). The margin is sign-off's 5 ps plus
+# the difference that sign-off's port reference made at the input ports
+# (flow 10.0 ps at FF, sign-off 5.8 ps, R21).
 set REPAIR_CORNERS       {SS TT FF}
 set SETUP_MARGIN         10
-set HOLD_MARGIN          15
+set HOLD_AT_CTS          0
+set HOLD_MARGIN          12
+set HOLD_CELLS           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set SLEW_MARGIN          10
 set CAP_MARGIN           10
 set CASE_HOLDS           {scan_en 0 test_mode 0}
 set PORT_BUFFER          BUFx4f_ASAP7_75t_SL
 set PORT_BUFFER_SKIP     {clk hclk scan_en test_mode}
+
+# ---------------------------------------------------------------- hold trim
+# On the routed group every corner is measured alone, as sign-off does, and
+# each hold cell comes off whose endpoint keeps TRIM_HOLD_MARGIN at all three
+# (flow/hold_trim.tcl). The margin leaves sign-off's 5 ps and the 4 to 6 ps
+# by which hold in a block reads worse in flat timing.
+set TRIM_HOLD_ALL        1
+set TRIM_SETUP_TARGET    100
+set TRIM_HOLD_MARGIN     10
 
 # ---------------------------------------------------------------- routing
 # A quarter of each layer is held back in global routing. M6 over the banks
