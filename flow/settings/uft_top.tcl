@@ -87,12 +87,15 @@ set SPARE_CELLS          {}
 
 # ---------------------------------------------------------------- clock tree
 # The tree balances the groups' clock pins to their own insertion delay,
-# which the groups' timing views carry.
+# which the groups' timing views carry. SLVT tree cells without data-path
+# timing: the RVT tree reached the registers after 845 ps at SS and spread
+# 99 ps, the timing-driven SLVT tree 85 ps, this one 37 ps (R21).
 set REPAIR_CORNERS       {SS TT FF}
 set SPEF_CORNERS         {SS TT FF}
 set CTS_WIRE_LAYER       M5
-set CTS_BUFFERS          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_R
+set CTS_BUFFERS          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_SL
+set CTS_NO_TIMING        1
 set CTS_CLUSTER_SIZE     24
 set CTS_CLUSTER_DIAMETER 40
 # Clock nets keep to plain width and spacing, because the south strip is the
@@ -101,7 +104,7 @@ set CTS_NDR              none
 set SRAM_MASTERS         fakeram_256x64
 set SRAM_CLOCK_PIN       clk
 set SRAM_CLOCK_LEAD      10
-set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_R
+set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_SL
 set SRAM_BUFFER_PS       20
 set SRAM_TAP_PS_PER_UM   0.2
 set SRAM_TAP_TRIES       16
@@ -113,19 +116,24 @@ set SRAM_TAP_TRIES       16
 set SRAM_TAP_LEAVES      own
 set SRAM_TAP_PASSES      2
 set SRAM_TAP_TOLERANCE   8
-set SRAM_TAP_REACH_UM    100
+set SRAM_TAP_REACH_UM    200
 set SRAM_BRANCH_REACH_UM 300
 set SRAM_BRANCH_SOURCES  4
 set SRAM_BRANCH_ROUNDS   4
 set SRAM_BRANCH_SPACING_UM 60
-set SRAM_BRANCH_REPEATER BUFx12_ASAP7_75t_R
-set SRAM_BRANCH_PS_PER_UM {1.2 0.7}
+set SRAM_BRANCH_REPEATER BUFx12_ASAP7_75t_SL
+set SRAM_BRANCH_PS_PER_UM {0.8 0.5}
 set SRAM_DELAY_STAGES    40
 set SRAM_DELAY_CELLS     {HB4xp67_ASAP7_75t_R 20  HB4xp67_ASAP7_75t_SL 24  BUFx2_ASAP7_75t_R 4  BUFx2_ASAP7_75t_SL 4}
 
 # ---------------------------------------------------------------- repair
+# Hold is repaired once, on global routes, with delay cells allowed: after
+# the tree, setup repair on global routes took out 2,640 buffers and
+# resized 16,816 cells, and 2,308 more hold cells followed (R20).
 set SETUP_MARGIN         10
+set HOLD_AT_CTS          0
 set HOLD_MARGIN          15
+set HOLD_CELLS           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set SLEW_MARGIN          10
 set CAP_MARGIN           10
 set CASE_HOLDS           {scan_en 0 test_mode 0}
