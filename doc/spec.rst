@@ -649,13 +649,21 @@ bank at 68.6 um, so that no AHB or scan wire crosses a bank.
 
 ``clk`` enters on the west edge and runs as a trunk along the south strip to
 the clock pin of each group. The top balances its own leaves to the groups'
-insertion delay. Inside a group each SRAM clock pin has its own buffer beside
-it, tapped 10 ps ahead of the register leaves. The plan's lead of 50 ps was
-tried first: at 30 ps the write paths into the macros lost 30 ps at SS for
-six fewer hold cells, so the lead stays at 10 ps, and 97 of the 1,104 SRAM
-inputs of a group carry hold cells (run R04). These figures rest on the SRAM
-Liberty's one typical table and are estimates. ``hclk`` serves only the west
-column.
+insertion delay. ``hclk`` serves only the west column.
+
+Both levels build their trees of SLVT buffers, balanced without regard to the
+data paths, because a tree built for timing spends skew on purpose. With RVT
+buffers the group's tree reached its registers after 334 ps at SS and the
+top's after 845 ps; with SLVT buffers they take about 223 ps and 573 ps (run
+R21). The 5% derates count on the part of the tree that launch and capture
+do not share, so a shorter tree costs less hold and setup alike.
+
+Inside a group each SRAM clock pin has its own buffer beside it, fitted to
+arrive 10 ps ahead of the mean of the bank's own 286 registers at SS and at
+FF. The plan's lead of 50 ps was tried first: at 30 ps the write paths into
+the macros lost 30 ps at SS for six fewer hold cells, so the lead stays at 10
+ps (run R04). These figures rest on the SRAM Liberty's one typical table and
+are estimates.
 
 The top's result banks stand in the west column, while the registers that
 drive their inputs and take their read data stand in the middle of the strip,
@@ -678,6 +686,16 @@ clock's port registers to the feed of a nearby leaf, one buffer up, because
 the leaves by the column come late and sign-off bounds that spread to 5% of
 the period.
 
+Hold is repaired once, on global routes, in one session with SS, TT and FF
+loaded, so that setup at SS limits every cell it adds. The margin is 12 ps in
+the group and 15 ps at the top over the 8 ps hold uncertainty, and the HB
+delay cells may be used. On the extracted layout each corner is then measured
+alone, as sign-off times it, and the hold cells that are not needed come off.
+In the group this takes every cell whose endpoint keeps 10 ps at SS, TT and
+FF, which leaves sign-off's 5 ps and the 4 to 6 ps by which hold in a block
+reads worse in flat timing. At the top it takes cells only off paths with
+less than 100 ps of setup.
+
 Register banks that are idle in most cycles are clock gated through
 ``uft_clock_gate``, whose ICG has its SE pin on ``scan_en``. The read registers
 of an unaddressed group are the largest saving.
@@ -693,7 +711,9 @@ Top             3       clk     ``scan_in[18:16]``, ``scan_out[18:16]``
 Top             1       hclk    ``scan_in[19]``, ``scan_out[19]``
 ==============  ======  ======  ======================================
 
-The chains are stitched in layout, so the RTL carries none (Twiner-UFT
+The chains are stitched by location after global placement, before the
+clock tree, and are not ordered by clock leaf. They are stitched in layout, so
+the RTL carries none (Twiner-UFT
 interface, section 1.1). The top gates the group chain ports with ``scan_en``
 because those wires cross the die. In ``func`` they then hold a constant and
 leave no path to time against the functional budget of the scan ports.
