@@ -86,13 +86,15 @@ set SRAM_CLOCK_PIN       clk
 # fewer hold cells. At 10 ps they keep their slack and the macros' 50 ps
 # hold still needs few delay cells.
 set SRAM_CLOCK_LEAD      10
-set SRAM_CLOCK_BUFFER    BUFx4_ASAP7_75t_SL
+set SRAM_CLOCK_BUFFER    BUFx3_ASAP7_75t_SL
 set SRAM_BUFFER_PS       20
 set SRAM_TAP_PS_PER_UM   0.2
 set SRAM_TAP_TRIES       16
 # Each bank is fitted at SS and FF against its own 286 registers. Fitted at
 # FF alone against all registers, the banks of the far pairs took their
-# clock up to 98 ps early at SS (R20).
+# clock up to 98 ps early at SS (R20). The bank buffer is a BUFx3: next to
+# the east banks the supply is weakest, and a BUFx4 there dropped VDD by
+# 0.504% in sign-off (R22), against 0.416% with the BUFx3.
 set SRAM_TAP_LEAVES      own
 set SRAM_TAP_PASSES      2
 set SRAM_TAP_TOLERANCE   8
