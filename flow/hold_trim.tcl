@@ -250,8 +250,13 @@ if {$step eq "measure"} {
   }
   set handle [open $measure_file w]
   foreach endpoint $endpoints {
+    # Output ports are endpoints too.
+    set target [get_pins -quiet $endpoint]
+    if {![llength $target]} {
+      set target [get_ports $endpoint]
+    }
     foreach {kind delay_kind} {setup max hold min} {
-      with_output_to_variable text {report_checks -path_delay $delay_kind -to [get_pins $endpoint] -digits 4}
+      with_output_to_variable text {report_checks -path_delay $delay_kind -to $target -digits 4}
       lassign [read_path $text] slack buffers
       if {$slack eq ""} {
         error "no $kind path read to $endpoint"
@@ -388,6 +393,10 @@ dict for {endpoint entry} [dict get $slow setup] {
   set count 0
   foreach {name delay} [lsort -stride 2 -index 1 -real -decreasing $path_buffers] {
     if {$gain >= $need || $name in $taken} {
+      continue
+    }
+    # A cell that drives a port stays, as that net keeps the port's name.
+    if {[llength [[[[$block findInst $name] findITerm Y] getNet] getBTerms]]} {
       continue
     }
     set fits 1
