@@ -106,12 +106,29 @@ Level              Release bars
 =================  =====================================================
 ``uft_group``      ``SIGNOFF PASS uft_group``, 29 passed
 ``uft_group-eco``  ``SIGNOFF PASS uft_group-eco``, 30 passed
-``uft_top``        not finished when this release was landed: started at
-                   05:29 UTC after R19's top, it had passed 19 checks and
-                   failed none at 06:00, with the DRC deck still running
-``uft_top-eco``    not finished, as ``uft_top``: started at 05:30 UTC, 19
-                   checks passed and none failed at 06:00
+``uft_top``        ``SIGNOFF FAIL uft_top``, 29 passed, failed: record
+                   (run again after landing, see below)
+``uft_top-eco``    not finished (see below)
 =================  =====================================================
+
+The two tops' release runs had not finished when this release was landed.
+They were run again later on R19's build, before any change of release 1.2,
+each with its own ``--out``:
+
+* ``uft_top``, from a clean checkout of ``269298a``, failed only the
+  record check. Its ``runs/signoff.csv`` holds release 1.0's figures of the
+  top, because R19's figures were committed after this release's commit, in
+  ``a307ad5``: setup 11.1 ps against the recorded 66.2 ps, die area 177,166
+  um2 against 186,330 um2, cell area 3,629.4 um2 against 3,437.2 um2 and
+  wire length 778,550 um against 732,770 um. All 29 other checks passed,
+  the DRC deck included. This is a finding of release 1.1: its commit does
+  not carry the figures of its own closing run. Release 1.2 runs its bars on
+  a commit that does.
+* ``uft_top-eco``, from the same checkout with R19's figures written into
+  ``runs/signoff.csv``, was stopped twice before its verdict: once by the
+  machine's out-of-memory killer after 20 checks, all passed, while other
+  sign-off runs and builds ran beside it, and once by a memory guard of
+  this session after 14 checks, all passed. Its verdict is still open.
 
 4 Open items and weaknesses
 ===========================
@@ -133,8 +150,10 @@ leave are these, each in its run record:
   the check does not count, which were not classified one by one (R19).
 * The routed design holds 136,666 cells against the estimate of about
   105,000, 1.30 times.
-* The release bars of ``uft_top`` and ``uft_top-eco`` had not finished
-  when this release was landed (section 3). The group levels passed them.
+* The release bars of ``uft_top`` fail on the record check at this
+  release's commit, whose ``runs/signoff.csv`` holds release 1.0's figures;
+  those of ``uft_top-eco`` have no verdict (section 3). The group levels
+  passed them.
 * The sign-off levels ran two at a time, and release runs beside them,
   against the machine notes' advice to run one at a time. No run ran out
   of memory.
