@@ -134,7 +134,27 @@ The global route of t2 against R19's::
        Overflow: 221 tracks on 215 gcell edges    (third pass)
        Tightest area (416.1, 47.9) (418.4, 50.2) um: 118% ...; 3.6% of the die is above 100%.
 
-The settings take t2.
+The settings take t2. Its registers' arrival at SS, in bands of 100 um from
+the west edge, is listed in the following table beside R19's (a probe that
+reads every ``clk`` register's arrival and place on the routed top).
+
+========  =================================  =================================
+Band      R19: registers, mean, range (ps)   t2: registers, mean, range (ps)
+========  =================================  =================================
+0-100     6, 850.0, 837.5-857.5              6, 576.2, 562.3-586.6
+100-200   429, 863.6, 846.9-896.0            402, 580.7, 570.7-593.3
+200-300   946, 853.8, 835.1-869.1            892, 576.8, 556.2-585.1
+300-400   992, 854.9, 803.6-869.5            852, 575.1, 567.2-590.9
+400-500   157, 823.2, 797.1-868.6            378, 569.9, 563.6-586.4
+500-600   664, 816.7, 806.0-831.7            684, 565.5, 556.1-574.1
+600-700   132, 817.6, 806.0-831.5            112, 567.6, 556.4-574.8
+========  =================================  =================================
+
+In R19 the registers west of 400 um, by the column, came about 40 ps after
+those east of it. With the tree built without data-path timing the bands'
+means lie within 15 ps, and t1, the same SLVT tree built for timing, spread
+85 ps, so the column's late leaves were skew that the timing-driven tree
+spent on purpose, not the clock's entry or the banks' taps.
 
 3 Not done
 ==========
@@ -152,4 +172,4 @@ The settings take t2.
   databases are gone, and its netlist cannot be rebuilt without the
   changes that R15 took back.
 * The top's tree was built by the tree builder, not planned from the west
-  clock pin.
+  clock pin; the west bands still come up to 15 ps after the east ones.

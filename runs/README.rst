@@ -49,6 +49,10 @@ R19  ``uft_group``  SIGNOFF PASS           +21.0   0         +13.8  0         0 
 R19  ECO group      SIGNOFF PASS           +20.8   0         +13.8  0         0       15,333
 R19  ``uft_top``    SIGNOFF PASS           +11.1   0         +9.9   0         0       131,570 (j)
 R19  ECO top        SIGNOFF PASS           +11.1   0         +9.9   0         0       131,570 (j)
+R21  ``uft_group``  routed, trimmed (e)    +72.4   0         +8.3   0         0       14,998
+R21  ``uft_top``    routed, trimmed (e)    +91.1   0         +8.5   4 (l)     0       177,166 (g)
+R22  ``uft_group``  sign-off fail (m)      +72.9   0         +7.7   0         0       14,998
+R22  ECO group      sign-off fail (m)      +72.8   0         +7.3   0         0       15,004
 ===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -74,4 +78,7 @@ which rebuilt R16's databases byte for byte and passed all four levels. R18
 is the top with the result banks in the west column (aspect 2.96); (l)
 tracks left over at the end of global routing, which the detailed router
 closed. R19 is one ``make signoff`` of commit ``269298a``, release 1.1's
-closing run.
+closing run. R20 counts R19's databases and has no row of its own. R21
+holds the clock and hold trials of release 1.2, with the layouts that were
+taken. (m) R22, the first closing run of 1.2, failed the groups' drop check
+at 0.504% of VDD; its tops were stopped before their verdicts.
