@@ -77,6 +77,22 @@ proc clock_of {pin} {
   return ""
 }
 
+# The clock gate, or the clock port, above a clock net: a register may only
+# move to a net behind the same gate, or it would take another enable.
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc measure_ports {handle candidates_file} {
   if {![info exists ::PORT_SKEW_TARGET]} {
     return
@@ -163,6 +179,9 @@ proc measure_ports {handle candidates_file} {
           }
           set feed [[$driver findITerm A] getNet]
           if {$feed eq "NULL" || [$feed getName] eq $own} {
+            continue
+          }
+          if {[clock_source $feed] ne [clock_source [$::block findNet $own]]} {
             continue
           }
           if {![dict exists $chosen $name [$feed getName]]} {
