@@ -53,6 +53,10 @@ R21  ``uft_group``  routed, trimmed (e)    +72.4   0         +8.3   0         0 
 R21  ``uft_top``    routed, trimmed (e)    +91.1   0         +8.5   4 (l)     0       177,166 (g)
 R22  ``uft_group``  sign-off fail (m)      +72.9   0         +7.7   0         0       14,998
 R22  ECO group      sign-off fail (m)      +72.8   0         +7.3   0         0       15,004
+R23  ``uft_group``  SIGNOFF PASS           +68.6   0         +8.4   0         0       15,024
+R23  ECO group      SIGNOFF PASS           +1.2    0         +8.4   0         0       15,027
+R23  ``uft_top``    sign-off fail (n)      +86.1   0         +0.7   0         (a)     (a)
+R23  ECO top        sign-off fail (n)      (n)     (a)       (a)    0         (a)     (a)
 ===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -81,4 +85,8 @@ closed. R19 is one ``make signoff`` of commit ``269298a``, release 1.1's
 closing run. R20 counts R19's databases and has no row of its own. R21
 holds the clock and hold trials of release 1.2, with the layouts that were
 taken. (m) R22, the first closing run of 1.2, failed the groups' drop check
-at 0.504% of VDD; its tops were stopped before their verdicts.
+at 0.504% of VDD; its tops were stopped before their verdicts. R23 is the
+closing run of 1.2's commit ``9ddee05``. (n) The hold trim had moved port
+registers onto a gated clock net, which the equivalence, RTL and gate-level
+checks failed, and onto a net with 142 ps of clock slew; the ECO top also
+missed the ECO group's minimum period by 13.6 ps.
