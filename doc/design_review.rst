@@ -177,11 +177,11 @@ are listed in the following table.
 =====  ==========================================  ========  ==============================================  ====================================================
 ID     Failing case                                Severity  Fix                                             Covered by
 =====  ==========================================  ========  ==============================================  ====================================================
-DR-26  Hold repaired at each corner alone pads     serious   Hold repair stays in one session with SS, TT    R22: the top's key and scan input paths at SS and
+DR-26  Hold repaired at each corner alone pads     serious   Hold repair stays in one session with SS, TT    R23: the top's key and scan input paths at SS and
        freely at FF, and a later repair at SS                and FF loaded. What it leaves over is taken     FF, from the flow's extracted database and from
        removes no buffer, so the top's key and               off on the extracted layout with each corner    sign-off, side by side.
        scan inputs miss setup at SS.                         measured alone, as sign-off times it.
-DR-27  A guard set on the group alone ignores      serious   The group keeps 10 ps at every corner alone     R22: the flat timing check at FF, with the worst
+DR-27  A guard set on the group alone ignores      serious   The group keeps 10 ps at every corner alone     R23: the flat timing check at FF, with the worst
        flat timing, where hold inside a block                after the trim, sign-off's 5 ps and the 4 to    group paths alone and flat on the same databases.
        reads 4 to 6 ps worse.                                6 ps of flat timing.
 DR-28  Synthesizing the top again against new      serious   The top is synthesized against fixed budgets    R21: the top's netlist (12,342 cells against
@@ -189,8 +189,8 @@ DR-28  Synthesizing the top again against new      serious   The top is synthesi
                                                              judged at global route first.                   edges of R15's failed pass were not named (R21).
 DR-29  A planned trunk leaves the gated branches   serious   The tree builder builds every branch, gated     ``make clock-figures``: every gate's registers at
        untreed or unbalanced.                                ones included, without data-path timing, and    SS and FF, and each bank's lead against its own
-                                                             each gated branch is read at SS and FF.         registers (R21, R22).
-DR-30  Baselines came from release 1.0 and an      serious   Release 1.1 is counted first on R19's           R20, and the table of R22 with 1.1 and 1.2 side by
+                                                             each gated branch is read at SS and FF.         registers (R21, R23).
+DR-30  Baselines came from release 1.0 and an      serious   Release 1.1 is counted first on R19's           R20, and the table of R23 with 1.1 and 1.2 side by
        older group run.                                      databases, with the same scripts that count     side.
                                                              1.2.
 =====  ==========================================  ========  ==============================================  ====================================================

@@ -325,6 +325,41 @@ The top's ``clk`` latency includes the groups' own insertion delay, to which
 it is balanced. The ECO leaves the group's clock tree as it is, and the ECO
 group's figures differ from the base's by under 0.5 ps (run R19).
 
+5.3 The group's view in release 1.2
+-----------------------------------
+
+Release 1.2 keeps the group's pins, their order and the RTL, and changes its
+clock tree and hold cells, so its timing views change. The figures that a
+top sees at the group's pins are listed in the following table, for the SS
+and FF views of release 1.1 (run R19) and 1.2 (run R23). Constraints are read
+at a clock and data slew of 20 ps, delays at a load of about 11.5 fF, and
+each range gives the least, the mean and the largest over the pins.
+
+==============================  =================================  =================================
+Figure, SS view                 Release 1.1                        Release 1.2
+==============================  =================================  =================================
+clock tree path, max and min    377.5 ps, 229.3 ps                 234.7 ps, 180.5 ps
+input setup                     -176.5, -116.4, -24.8 ps           -96.8, -52.5, 42.3 ps
+input hold                      150.8, 194.1, 241.5 ps             57.1, 114.8, 150.5 ps
+clock to output                 450.2, 493.5, 571.7 ps             329.8, 384.3, 509.8 ps
+==============================  =================================  =================================
+
+==============================  =================================  =================================
+Figure, FF view                 Release 1.1                        Release 1.2
+==============================  =================================  =================================
+clock tree path, max and min    209.4 ps, 136.4 ps                 153.8 ps, 117.8 ps
+input setup                     -91.1, -64.1, -12.1 ps             -69.3, -50.0, 12.1 ps
+input hold                      82.8, 106.1, 125.4 ps              46.5, 85.8, 99.9 ps
+clock to output                 235.7, 262.6, 327.9 ps             190.7, 224.4, 348.2 ps
+==============================  =================================  =================================
+
+The group's clock reaches its registers about 140 ps sooner at SS, so its
+outputs leave and its inputs are taken earlier against its clock pin, and a
+top that balances its registers to the group's insertion, as ``uft_top``
+does, moves its own tree by as much. The top's own synthesis reads fixed budgets
+taken from release 1.1's SS view (``constraints/uft_group_budget.tsv``), so
+its netlist is the same for both views.
+
 6 Power
 =======
 

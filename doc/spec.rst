@@ -654,8 +654,8 @@ insertion delay. ``hclk`` serves only the west column.
 Both levels build their trees of SLVT buffers, balanced without regard to the
 data paths, because a tree built for timing spends skew on purpose. With RVT
 buffers the group's tree reached its registers after 334 ps at SS and the
-top's after 845 ps; with SLVT buffers they take about 223 ps and 573 ps (run
-R21). The 5% derates count on the part of the tree that launch and capture
+top's after 845 ps; with SLVT buffers they take about 230 ps and 550 ps (run
+R23). The 5% derates count on the part of the tree that launch and capture
 do not share, so a shorter tree costs less hold and setup alike.
 
 Inside a group each SRAM clock pin has its own buffer beside it, fitted to
