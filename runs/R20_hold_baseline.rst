@@ -147,8 +147,8 @@ depth.
 
 The tree builder reported 10.4 ps of skew at the clock tree stage, and the
 routed tree spreads over 57 ps. The builder is timing-driven and spends skew
-on setup up to its bound (-max_skew 25, ``CTS-0911``), and routing adds to
-that. The free registers spread from 313 to 371 ps at SS, and the four
+on setup up to its bound of 25 ps (``tools/layout_hooks/cts.tcl``), and
+routing adds to that. The free registers spread from 313 to 371 ps at SS, and the four
 bank gates of ``g_pair[3]`` came last (365 to 369 ps).
 
 The banks' taps are fitted at FF only, against the mean of all registers, so

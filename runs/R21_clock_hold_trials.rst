@@ -55,7 +55,7 @@ bound (g8, g13), and the builder's own repair of an existing tree changed
 nothing (g9). Built without data-path timing (g10) it spread 25.8 ps, for
 250 more hold cells than g8. The settings take g10.
 
-Repair on the extracted routed layout with laypnr's own command did not pay
+Repair on the extracted routed layout with the router's own command did not pay
 (g11, g12): with margin 0 on global routes the routed hold already read
 +10 ps, and with margin -10 the extracted repair added 1,602 cells in one
 round. It was dropped.
