@@ -46,13 +46,21 @@ proc miss_of {arrivals targets} {
 
 # ---------------------------------------------------------------- delay branch
 # Repeaters carry the clock from the source along the line to the SRAM's
-# buffer, and the delay cells stand beside that buffer.
+# buffer, and the delay cells stand beside that buffer. With
+# SRAM_BRANCH_ISOLATE the first repeater stands at the source, so that the
+# tree net carries one buffer input and no long wire: at the top, branches
+# whose first wire ran 60 um from a tree net made that net's registers 40 ps
+# late (R24).
 proc build_chain {input source repeaters masters from to index} {
   set db [ord::get_db]
   set names {}
   set feed $source
   lassign $from x0 y0
   lassign $to x1 y1
+  set isolate [expr {[info exists ::SRAM_BRANCH_ISOLATE] && $::SRAM_BRANCH_ISOLATE}]
+  if {$isolate} {
+    set repeaters [expr {max(1, $repeaters)}]
+  }
   $input disconnect
   foreach master_name [concat [lrepeat $repeaters $::SRAM_BRANCH_REPEATER] $masters] {
     set master [$db findMaster $master_name]
@@ -63,7 +71,11 @@ proc build_chain {input source repeaters masters from to index} {
     [$cell findITerm A] connect $feed
     [$cell findITerm Y] connect $net
     if {[llength $names] < $repeaters} {
-      set share [expr {([llength $names] + 1.0) / ($repeaters + 1.0)}]
+      if {$isolate} {
+        set share [expr {[llength $names] / double($repeaters)}]
+      } else {
+        set share [expr {([llength $names] + 1.0) / ($repeaters + 1.0)}]
+      }
       $cell setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
     } else {
       $cell setLocation $x1 [expr {$y1 - ([llength $names] - $repeaters + 1) * [$master getHeight]}]

@@ -117,11 +117,11 @@ proc hang_sram {index} {
       set best [list $tap_net $arrivals]
     }
   }
-  if {$best eq ""} {
-    error "no tap reaches [$sram getName]/$SRAM_CLOCK_PIN"
+  # With no tree net within reach, the SRAM takes a branch.
+  if {$best ne ""} {
+    lassign $best tap_net arrivals
+    $input connect $tap_net
   }
-  lassign $best tap_net arrivals
-  $input connect $tap_net
 
   # Where no tap near the SRAM holds the lead at both corners, the SRAM
   # gets a branch of its own from a tree net farther off that comes early
@@ -202,8 +202,10 @@ proc hang_sram {index} {
       set chain [build_chain {*}$line $masters {*}$ends]
       set arrivals [pin_arrivals $iterm]
       set tap_net [lindex $line 1]
-    } else {
+    } elseif {$best ne ""} {
       $input connect $tap_net
+    } else {
+      error "no tap or branch reaches [$sram getName]/$SRAM_CLOCK_PIN"
     }
   }
 

@@ -113,15 +113,21 @@ set SRAM_TAP_TRIES       16
 # late, a bank gets a branch of its own from an earlier net: repeaters to
 # the column, then delay cells of slow and fast thresholds, whose delays
 # grow by different ratios from FF to SS, mixed to the registers' ratio.
+# A tap or branch loads the tree net that it hangs on. Direct taps up to
+# 200 um from their net, and branches whose first wire ran 60 um, made the
+# registers below those nets in the west strip 40 ps late on the estimates
+# and up to 97 ps once routed (R24). So a direct tap stands within 30 um of
+# its net, and a branch starts with a repeater at its source.
 set SRAM_TAP_LEAVES      own
 set SRAM_TAP_PASSES      2
 set SRAM_TAP_TOLERANCE   8
-set SRAM_TAP_REACH_UM    200
+set SRAM_TAP_REACH_UM    30
 set SRAM_BRANCH_REACH_UM 300
 set SRAM_BRANCH_SOURCES  4
 set SRAM_BRANCH_ROUNDS   4
 set SRAM_BRANCH_SPACING_UM 60
 set SRAM_BRANCH_REPEATER BUFx12_ASAP7_75t_SL
+set SRAM_BRANCH_ISOLATE  1
 set SRAM_BRANCH_PS_PER_UM {0.8 0.5}
 set SRAM_DELAY_STAGES    40
 set SRAM_DELAY_CELLS     {HB4xp67_ASAP7_75t_R 20  HB4xp67_ASAP7_75t_SL 24  BUFx2_ASAP7_75t_R 4  BUFx2_ASAP7_75t_SL 4}
@@ -155,12 +161,13 @@ set ROUTE_END_ITERATION  24
 # that much slower there, so the setup target is 100 ps.
 set TRIM_SETUP_TARGET    100
 set TRIM_HOLD_MARGIN     20
-# Port registers whose clock leaf stands more than 40 ps from the mean of
-# their clock's port registers move to a leaf nearer it, a few to a leaf so
-# that its own arrival holds. Leaves by the column came up to 59 ps late at
-# SS, past the 45 ps that sign-off allows.
-set PORT_SKEW_TARGET     40
-set PORT_SKEW_REACH_UM   250
+# Port registers whose clock leaf stands more than 25 ps from the mean of
+# their clock's port registers move one buffer up, onto the feed of a leaf
+# within 40 um, so that the wire added to that net stays short. With a
+# reach of 250 um, two registers by the column joined a net 235 um away and
+# made its other leaves 40 ps late (R24).
+set PORT_SKEW_TARGET     25
+set PORT_SKEW_REACH_UM   40
 set PORT_SKEW_NET_MOST   4
 set PORT_SKEW_SKIP       {clk hclk scan_en test_mode rst_n}
 set FILL_CELLS           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
