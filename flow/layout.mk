@@ -105,8 +105,11 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	  || { tail -n 20 $$($(1)_DIR)/5_route.log; exit 1; }
 
 # A level that sets $(1)_HOLD_TRIM takes surplus hold buffers off its routed
-# database, each corner of $(1)_TRIM_CORNERS measured alone.
-$(1)_ROUTED := $$($(1)_DIR)/$$(if $$($(1)_HOLD_TRIM),5_trim,5_route).odb
+# database, each corner of $(1)_TRIM_CORNERS measured alone. A level that
+# sets $(1)_HOLD_FIX then repairs the ends still under its hold margin on
+# the extracted routes (flow/hold_fix.tcl).
+$(1)_TRIMMED := $$($(1)_DIR)/$$(if $$($(1)_HOLD_TRIM),5_trim,5_route).odb
+$(1)_ROUTED := $$(if $$($(1)_HOLD_FIX),$$($(1)_DIR)/5_hold.odb,$$($(1)_TRIMMED))
 $(1)_TRIM_CORNERS ?= SS FF
 
 $$($(1)_DIR)/5_trim.stamp: flow/hold_trim.tcl flow/reports.tcl $$($(1)_DIR)/5_route.odb $$($(1)_COMMON) layout-force
@@ -128,6 +131,13 @@ $$($(1)_DIR)/5_trim.odb: $$($(1)_DIR)/5_trim.stamp
 	  grep -h 'hold trim\|router violations' $$($(1)_DIR)/5_5_trim$$$$round.log; \
 	  input=$$($(1)_DIR)/$$$$output.odb; \
 	done
+
+$$($(1)_DIR)/5_hold.stamp: flow/hold_fix.tcl flow/reports.tcl $$($(1)_TRIMMED) $$($(1)_COMMON) layout-force
+	$$(layout_stamp)
+$$($(1)_DIR)/5_hold.odb: $$($(1)_DIR)/5_hold.stamp
+	env $$($(1)_ENV) INPUT_DB=$$($(1)_TRIMMED) $(LAYOUT_PNR) -exit flow/hold_fix.tcl > $$($(1)_DIR)/5_6_hold.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/5_6_hold.log; exit 1; }
+	@grep -h 'hold fix\|router violations' $$($(1)_DIR)/5_6_hold.log
 
 $$($(1)_DIR)/6_final.stamp: flow/final.tcl flow/reports.tcl $$($(1)_ROUTED) $$($(1)_COMMON) layout-force
 	$$(layout_stamp)
@@ -219,6 +229,7 @@ $(GROUP_EDGES): $(BUILD)/uft_group/uft_group_edges.stamp
 	@tail -n 1 $(BUILD)/uft_group/7_block_edges.log
 
 uft_top_HOLD_TRIM := 1
+uft_top_HOLD_FIX  := 1
 $(eval $(call layout_level,uft_top,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_VIEWS) $(GROUP_EDGES) $(BUILD)/uft_group/6_final.gds))
 
 TOP_VIEWS := $(BUILD)/uft_top/uft_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/uft_top/uft_top_$(corner).lib)
