@@ -221,6 +221,115 @@ if {$markers > 0} {
   error "the ECO route left $markers violations"
 }
 
+# ---------------------------------------------------------------- repair on the extracted routes
+# On the routed wires the select's worst path kept only 1.2 ps of setup at
+# SS in sign-off, against 7.6 ps on the placement estimates and -57 ps on
+# the global routes (R23). One more round of repair reads the extracted
+# routes at every corner, with the same cells free and the rest held, and
+# routes again only the nets whose pins changed.
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
+  write_spef $::build_dir/5_4_eco.spef
+  foreach scene $::corners {
+    read_spef -corner $scene $::build_dir/5_4_eco.spef
+  }
+}
+eco_extract
+stage_reports 5_4_eco_routed $corners
+set eco_routed_setup_margin 30
+global_route -start_incremental
+set routed_status [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_status [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set free_cells {}
+foreach name [concat $eco_cells $eco_cone] {
+  if {[$block findInst $name] ne "NULL"} {
+    lappend free_cells $name
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $free_cells [$inst getName]] < 0} {
+    lappend held_cells [$inst getName]
+  }
+}
+set free_nets $eco_nets
+foreach name $free_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend free_nets [$net getName]
+    }
+  }
+}
+set free_nets [lsort -unique $free_nets]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[lsearch -exact $free_nets [$net getName]] < 0 && [$net getSigType] eq "SIGNAL"} {
+    lappend held_nets [$net getName]
+  }
+}
+set_dont_touch [get_cells $held_cells]
+set_dont_touch [get_nets $held_nets]
+repair_timing -setup -setup_margin $eco_routed_setup_margin
+repair_timing -hold -hold_margin $HOLD_MARGIN
+unset_dont_touch [get_cells $held_cells]
+unset_dont_touch [get_nets $held_nets]
+set routed_nets {}
+set routed_added 0
+set routed_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_status $name]} {
+    incr routed_added
+    if {[lsearch -exact $eco_cells $name] < 0} {
+      lappend eco_cells $name
+    }
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $routed_status $name] 1]} {
+    incr routed_resized
+    $inst setPlacementStatus PLACED
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend routed_nets [$net getName]
+    }
+  }
+}
+puts "ECO repair on the extracted routes: $routed_added cells added, $routed_resized resized"
+connect_supplies
+detailed_placement
+check_placement -verbose
+dict for {name entry} $routed_status {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus [lindex $entry 0]
+  }
+}
+foreach name [lsort -unique $routed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/5_4_route_drc.rpt -droute_end_iter $ROUTE_END_ITERATION
+set handle [open $build_dir/reports/5_4_route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "router violations: $markers"
+if {$markers > 0} {
+  error "the ECO's second route left $markers violations"
+}
+eco_extract
+stage_reports 5_5_eco_repaired $corners
+
 # ---------------------------------------------------------------- fill and save
 filler_placement $FILL_CELLS
 connect_supplies
