@@ -57,6 +57,12 @@ R23  ``uft_group``  SIGNOFF PASS           +68.6   0         +8.4   0         0 
 R23  ECO group      SIGNOFF PASS           +1.2    0         +8.4   0         0       15,027
 R23  ``uft_top``    sign-off fail (n)      +86.1   0         +0.7   0         (a)     (a)
 R23  ECO top        sign-off fail (n)      (n)     (a)       (a)    0         (a)     (a)
+R24  ``uft_top``    routed, fixed (e)      +77.6   0         +17.0  5 (l)     0       177,166 (g)
+R24  ECO group      routed, flow (e)       +63.5   0         +8.0   0         0       (a)
+R25  ``uft_group``  SIGNOFF PASS           +68.6   0         +8.4   0         0       15,024
+R25  ECO group      SIGNOFF PASS           +68.6   0         +8.4   0         0       15,041
+R25  ``uft_top``    SIGNOFF PASS           +73.5   0         +15.3  0         0       131,268 (j)
+R25  ECO top        SIGNOFF PASS           +73.5   0         +15.3  0         0       131,268 (j)
 ===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -89,4 +95,7 @@ at 0.504% of VDD; its tops were stopped before their verdicts. R23 is the
 closing run of 1.2's commit ``9ddee05``. (n) The hold trim had moved port
 registers onto a gated clock net, which the equivalence, RTL and gate-level
 checks failed, and onto a net with 142 ps of clock slew; the ECO top also
-missed the ECO group's minimum period by 13.6 ps.
+missed the ECO group's minimum period by 13.6 ps. R24 holds the trials that
+traced the top's late leaves to the SRAM taps and the trim's long moves, and
+the new hold fix and ECO repair stages on the routed layouts. R25 is the
+closing run of 1.2's commit ``59b2137``.
