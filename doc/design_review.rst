@@ -179,18 +179,19 @@ ID     Failing case                                Severity  Fix                
 =====  ==========================================  ========  ==============================================  ====================================================
 DR-26  Hold repaired at each corner alone pads     serious   Hold repair stays in one session with SS, TT    R23: the top's key and scan input paths at SS and
        freely at FF, and a later repair at SS                and FF loaded. What it leaves over is taken     FF, from the flow's extracted database and from
-       removes no buffer, so the top's key and               off on the extracted layout with each corner    sign-off, side by side.
-       scan inputs miss setup at SS.                         measured alone, as sign-off times it.
+       removes no buffer, so the top's key and               off on the extracted layout with each corner    sign-off, side by side. R25: the top's worst setup
+       scan inputs miss setup at SS.                         measured alone, as sign-off times it.           and hold in the hold fix stage and in sign-off.
 DR-27  A guard set on the group alone ignores      serious   The group keeps 10 ps at every corner alone     R23: the flat timing check at FF, with the worst
        flat timing, where hold inside a block                after the trim, sign-off's 5 ps and the 4 to    group paths alone and flat on the same databases.
-       reads 4 to 6 ps worse.                                6 ps of flat timing.
+       reads 4 to 6 ps worse.                                6 ps of flat timing.                            R25: the group's worst endpoint, +8.4 ps alone
+                                                                                                             and +8.0 ps flat.
 DR-28  Synthesizing the top again against new      serious   The top is synthesized against fixed budgets    R21: the top's netlist (12,342 cells against
        group views repeats R15's overflow.                   taken from release 1.1's group view, and        12,339) and its global route against R19's. The
                                                              judged at global route first.                   edges of R15's failed pass were not named (R21).
 DR-29  A planned trunk leaves the gated branches   serious   The tree builder builds every branch, gated     ``make clock-figures``: every gate's registers at
        untreed or unbalanced.                                ones included, without data-path timing, and    SS and FF, and each bank's lead against its own
-                                                             each gated branch is read at SS and FF.         registers (R21, R23).
-DR-30  Baselines came from release 1.0 and an      serious   Release 1.1 is counted first on R19's           R20, and the table of R23 with 1.1 and 1.2 side by
-       older group run.                                      databases, with the same scripts that count     side.
+                                                             each gated branch is read at SS and FF.         registers (R21, R23, R25).
+DR-30  Baselines came from release 1.0 and an      serious   Release 1.1 is counted first on R19's           R20, and the tables of R23 and R25 with 1.1 and
+       older group run.                                      databases, with the same scripts that count     1.2 side by side.
                                                              1.2.
 =====  ==========================================  ========  ==============================================  ====================================================

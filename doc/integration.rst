@@ -306,24 +306,37 @@ the pin and has no hold check.
 ----------
 
 The top balances its own registers to the groups' insertion delay (Twiner-UFT
-specification, section 9). The figures of the clock trees at the boundary are
-listed in the following table. The top's figures count its own registers only.
+specification, section 9). The figures of the clock trees at the boundary,
+as sign-off reports them, are listed in the following table for release 1.1
+(run R19) and release 1.2 (run R25). The top's figures count its own
+registers only.
 
-=============  =====  ======================================  ====================  =====
-Level          Clock  Figure                                  Value                 Run
-=============  =====  ======================================  ====================  =====
-``uft_group``  clk    clock latency, SS and FF                334.3 ps, 176.9 ps    R19
-``uft_group``  clk    clock skew                              57.2 ps               R19
-``uft_group``  clk    port-register skew                      21.2 ps               R19
-``uft_top``    clk    clock latency, SS and FF                866.6 ps, 477.6 ps    R19
-``uft_top``    hclk   clock latency, SS and FF                334.8 ps, 185.9 ps    R19
-``uft_top``    both   clock skew                              105.4 ps              R19
-``uft_top``    clk    port-register skew                      42.7 ps               R19
-=============  =====  ======================================  ====================  =====
+=============  =====  ======================================  ====================  ====================
+Level          Clock  Figure                                  1.1 (R19)             1.2 (R25)
+=============  =====  ======================================  ====================  ====================
+``uft_group``  clk    clock latency, SS                       334.3 ps              225.5 ps
+``uft_group``  clk    clock skew                              57.2 ps               21.7 ps
+``uft_group``  clk    port-register skew                      21.2 ps               9.1 ps
+``uft_top``    clk    clock latency, SS                       866.6 ps              567.4 ps
+``uft_top``    both   clock skew                              105.4 ps              58.1 ps
+``uft_top``    clk    port-register skew                      42.7 ps               25.9 ps
+``uft_top``    both   clock slew at a register, TT            (not listed)          27.1 ps
+=============  =====  ======================================  ====================  ====================
 
 The top's ``clk`` latency includes the groups' own insertion delay, to which
-it is balanced. The ECO leaves the group's clock tree as it is, and the ECO
-group's figures differ from the base's by under 0.5 ps (run R19).
+it is balanced. In release 1.2 the top's registers arrive at 542.6 ps at SS
+and 351.5 ps at FF on average, and ``hclk``'s at 340.9 ps and 219.1 ps
+(``make clock-figures``, each corner alone, without derates). The ECO leaves
+the group's clock tree as it is, and the ECO group's figures differ from the
+base's by under 0.5 ps (runs R19, R25).
+
+The top's own timing views (``uft_top_SS.lib`` and its kin in the hand-off)
+change with its tree in release 1.2: its registers' clock arrives about
+300 ps sooner at SS than in 1.1 (542.6 against 845.1 ps), so its outputs
+leave and its inputs are taken earlier against the ``clk`` pin. The views
+were not compared pin by pin. The chip's budgets for the top's ports are
+unchanged, and sign-off meets them with +73.5 ps of setup at SS and
++15.3 ps of hold at FF.
 
 5.3 The group's view in release 1.2
 -----------------------------------
@@ -331,7 +344,8 @@ group's figures differ from the base's by under 0.5 ps (run R19).
 Release 1.2 keeps the group's pins, their order and the RTL, and changes its
 clock tree and hold cells, so its timing views change. The figures that a
 top sees at the group's pins are listed in the following table, for the SS
-and FF views of release 1.1 (run R19) and 1.2 (run R23). Constraints are read
+and FF views of release 1.1 (run R19) and 1.2 (run R23; R25 rebuilt the
+same group). Constraints are read
 at a clock and data slew of 20 ps, delays at a load of about 11.5 fF, and
 each range gives the least, the mean and the largest over the pins.
 
@@ -375,10 +389,10 @@ draw about 30 mW.
 ============================  ========  ==========  ======================  =====
 Level                         Revision  Power       Current, VDD and VSS    Run
 ============================  ========  ==========  ======================  =====
-``uft_group``                 base      60.2 mW     86 mA                   R19
-``uft_group``                 ECO       60.2 mW     86 mA                   R19
-``uft_top`` with four groups  base      272.4 mW    389 mA                  R19
-``uft_top`` with four groups  ECO       272.4 mW    389 mA                  R19
+``uft_group``                 base      59.98 mW    86 mA                   R25
+``uft_group``                 ECO       59.99 mW    86 mA                   R25
+``uft_top`` with four groups  base      270.49 mW   386 mA                  R25
+``uft_top`` with four groups  ECO       270.51 mW   386 mA                  R25
 ============================  ========  ==========  ======================  =====
 
 6.2 IR-drop budget
@@ -391,11 +405,11 @@ two levels add. The shares and the drops are listed in the following table.
 ==========================  =====  ====================================  =====
 Level                       Share  Drop, ``VDD`` and ``VSS``             Run
 ==========================  =====  ====================================  =====
-``uft_group``, base         0.5%   0.472%, 0.345%                        R19
-``uft_group``, ECO          0.5%   0.472%, 0.345%                        R19
-``uft_top``, base           2.0%   1.181%, 1.254%                        R19
-``uft_top``, ECO            2.0%   1.181%, 1.254%                        R19
-Sum, base                   2.5%   1.65% ``VDD``, 1.60% ``VSS``          R19
+``uft_group``, base         0.5%   0.416%, 0.398%                        R25
+``uft_group``, ECO          0.5%   0.416%, 0.398%                        R25
+``uft_top``, base           2.0%   1.195%, 1.254%                        R25
+``uft_top``, ECO            2.0%   1.195%, 1.255%                        R25
+Sum, base                   2.5%   1.61% ``VDD``, 1.65% ``VSS``          R25
 ==========================  =====  ====================================  =====
 
 The top's drop was computed with the chip's bumps as a 16 um pad every 40 um
@@ -428,7 +442,7 @@ the RTL does not. Each group's chains hold 1,222, 1,222, 1,222 and 1,223
 registers, so the top's chains 0 to 15 hold the same, and its own chains 16
 to 19 hold 1,105, 1,105, 1,106 and 327. The ECO keeps the group's chains as
 they are. The scan-shift check passed on all 24 chains of both revisions, the
-group's 4 and the top's 20 (run R19).
+group's 4 and the top's 20 (runs R19 and R25).
 
 8 Revisions
 ===========
@@ -446,8 +460,10 @@ returns the static copy queues no refresh and, by section 2.2, sends no learn.
 
 The layout change is a script on the routed base group. It adds a mask of 18
 cells in front of the select and 11 clones of gates that also feed the engine or
-the scan chains, and sizes the new paths: 81 cells added and 14 moved, 95
-against a limit of 300, with 99 resized and 11 removed (run R19). The group's
+the scan chains, and sizes the new paths, first on placement estimates and
+then once more on the extracted routes: 210 cells added and 6 moved, 216
+against a limit of 300, with 63 resized and 13 removed (run R25; 95 in
+release 1.1). The group's
 macros, pins, pin order, outline, power grid and clock tree stay as they are,
 and the top's layout does not change. The routed ECO group is proven equal to
 the patched RTL, by the sign-off command and by the project's own proof.
@@ -467,14 +483,14 @@ The sign-off verdicts of the revisions are listed in the following table.
 =============  =====================================  =====================================
 Level          Base                                   ECO
 =============  =====================================  =====================================
-``uft_group``  ``SIGNOFF PASS``, setup +21.0 ps,      ``SIGNOFF PASS``, setup +20.8 ps,
-               hold +13.8 ps (run R19)                hold +13.8 ps (run R19)
-``uft_top``    ``SIGNOFF PASS``, setup +11.1 ps,      ``SIGNOFF PASS``, setup +11.1 ps,
-               hold +9.9 ps (run R19)                 hold +9.9 ps (run R19)
+``uft_group``  ``SIGNOFF PASS``, setup +68.6 ps,      ``SIGNOFF PASS``, setup +68.6 ps,
+               hold +8.4 ps (run R25)                 hold +8.4 ps (run R25)
+``uft_top``    ``SIGNOFF PASS``, setup +73.5 ps,      ``SIGNOFF PASS``, setup +73.5 ps,
+               hold +15.3 ps (run R25)                hold +15.3 ps (run R25)
 =============  =====================================  =====================================
 
 Flat timing across both levels, scan shift, the reset check and the targets
-pass in both revisions (run R19).
+pass in both revisions (run R25).
 
 9 Hand-off
 ==========

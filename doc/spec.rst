@@ -676,15 +676,22 @@ own registers at SS and at FF. A branch tuned at one corner drifts at the
 other, because the tree's mix of wire and cell delay differs from the
 branch's, so the delay cells mix RVT and SLVT thresholds, whose delays grow by
 different ratios from FF to SS (about 1.95 and 1.65 against the registers'
-1.77). The clock tree stage fits the branches on placement estimates, which
-read the tree's long wires slower than the routed extraction does, so a
-branch can come late on the routed top. A stage after routing measures each
-corner alone on the extracted top and takes off the delay cells that bring
-the lead nearest 10 ps at the worse corner (run R18). The same stage moves
-any port register whose clock arrives more than 40 ps from the mean of its
-clock's port registers to the feed of a nearby leaf, one buffer up, because
-the leaves by the column come late and sign-off bounds that spread to 5% of
-the period.
+1.77). A tap or a branch loads the tree net that it hangs on, and every
+register below that net comes later, so a bank hangs directly on a tree net
+only within 30 um of that net's driver, and each branch starts with a
+repeater beside its source net's driver. Direct taps with 100 to 200 um of
+wire on a mid-tree net had made the registers of the west strip 40 ps late
+on the estimates and up to 97 ps once routed (run R24). The clock tree stage
+fits the branches on placement estimates, which read the tree's long wires
+slower than the routed extraction does, so a branch can come late on the
+routed top. A stage after routing measures each corner alone on the
+extracted top and takes off the delay cells that bring the lead nearest
+10 ps at the worse corner (run R18). The same stage moves any port register
+whose clock arrives more than 25 ps from the mean of its clock's port
+registers to the feed of a leaf within 40 um, one buffer up and behind the
+same clock gate, because sign-off bounds that spread to 5% of the period
+and the targets to 30 ps. A longer reach had hung two registers on a net
+235 um away and made its other leaves late (run R24).
 
 Hold is repaired once, on global routes, in one session with SS, TT and FF
 loaded, so that setup at SS limits every cell it adds. The margin is 12 ps in
@@ -694,7 +701,16 @@ alone, as sign-off times it, and the hold cells that are not needed come off.
 In the group this takes every cell whose endpoint keeps 10 ps at SS, TT and
 FF, which leaves sign-off's 5 ps and the 4 to 6 ps by which hold in a block
 reads worse in flat timing. At the top it takes cells only off paths with
-less than 100 ps of setup.
+less than 100 ps of setup. The top's routed wires read some ends up to 15 ps
+worse than the global routes did, so a last stage extracts the routed top,
+reads it at SS, TT and FF, and repairs every end under 10 ps of hold with
+delay cells, setup guarded at 50 ps; only the new cells are placed and only
+their nets routed again (run R24).
+
+The ECO's layout repairs its new paths on placement estimates and once more
+on its extracted routes, with the same cells free and the rest of the base
+held, since the select's path read 40 to 60 ps faster on the estimates than
+on the routed wires.
 
 Register banks that are idle in most cycles are clock gated through
 ``uft_clock_gate``, whose ICG has its SE pin on ``scan_en``. The read registers
@@ -712,7 +728,8 @@ Top             1       hclk    ``scan_in[19]``, ``scan_out[19]``
 ==============  ======  ======  ======================================
 
 The chains are stitched by location after global placement, before the
-clock tree, and are not ordered by clock leaf. They are stitched in layout, so
+clock tree, and are not ordered by clock leaf: ordering them after the tree,
+which the plan for release 1.2 asks, was not done (run R24). They are stitched in layout, so
 the RTL carries none (Twiner-UFT
 interface, section 1.1). The top gates the group chain ports with ``scan_en``
 because those wires cross the die. In ``func`` they then hold a constant and
