@@ -374,6 +374,52 @@ does, moves its own tree by as much. The top's own synthesis reads fixed budgets
 taken from release 1.1's SS view (``constraints/uft_group_budget.tsv``), so
 its netlist is the same for both views.
 
+5.4 The top's view in release 1.2
+---------------------------------
+
+The chip team times ``uft_top`` by its own views, which change with the
+top's tree in release 1.2. The figures at its pins are listed in the
+following table for the SS and FF views of release 1.1 (rebuilt from commit
+``269298a`` on the machine of R25, whose routed top gives R18's flow
+figures) and of 1.2 (run R25), read by ``scripts/view_summary.py``:
+constraints at a clock and data slew of 20 ps, delays at a load of 11.5 fF,
+the worse of the rising and falling tables of each pin, and each range the
+least, the mean and the largest over the pins timed against that clock.
+
+==============================  =================================  =================================
+Figure, SS view                 Release 1.1                        Release 1.2
+==============================  =================================  =================================
+``clk`` tree path, max and min  1,000.5 ps, 740.8 ps               645.9 ps, 527.4 ps
+``clk`` input setup             -498.4, -456.5, -363.8 ps          -288.2, -244.0, -159.6 ps
+``clk`` input hold              556.3, 632.5, 685.4 ps             286.4, 389.8, 422.8 ps
+``clk`` clock to output         982.4, 1,026.6, 1,108.3 ps         707.7, 830.0, 894.3 ps
+``hclk`` tree path, max, min    392.2 ps, 348.8 ps                 370.1 ps, 350.3 ps
+``hclk`` input setup            -174.3, 67.5, 433.2 ps             -166.0, 53.1, 440.6 ps
+``hclk`` input hold             -30.3, 220.9, 289.8 ps             122.5, 213.7, 286.7 ps
+``hclk`` clock to output        479.2, 764.0, 868.9 ps             577.0, 907.2, 1,061.0 ps
+==============================  =================================  =================================
+
+==============================  =================================  =================================
+Figure, FF view                 Release 1.1                        Release 1.2
+==============================  =================================  =================================
+``clk`` tree path, max and min  525.3 ps, 414.9 ps                 397.1 ps, 341.3 ps
+``clk`` input setup             -292.1, -271.3, -221.6 ps          -225.5, -207.2, -144.6 ps
+``clk`` input hold              315.5, 359.5, 376.1 ps             220.3, 280.1, 293.9 ps
+``clk`` clock to output         527.1, 543.6, 609.6 ps             430.3, 485.8, 511.9 ps
+``hclk`` tree path, max, min    199.5 ps, 185.5 ps                 232.9 ps, 218.4 ps
+``hclk`` input setup            -99.4, 20.2, 232.8 ps              -126.9, -15.1, 194.5 ps
+``hclk`` input hold             -30.7, 126.9, 159.8 ps             106.9, 154.9, 189.1 ps
+``hclk`` clock to output        259.1, 397.1, 443.1 ps             338.0, 499.1, 576.6 ps
+==============================  =================================  =================================
+
+On ``clk`` the top's clock reaches its registers about 300 ps sooner at SS,
+so its outputs leave about 200 ps sooner and its inputs are taken about
+210 ps sooner against the pin, with a narrower spread. On ``hclk`` the tree
+is a little longer at FF and the clock-to-output grew by up to 190 ps at SS;
+the paths behind that were not traced here. A chip that budgets the top's ports from these views must take the new
+ones; the ports' budgets of the requirements are met by sign-off in both
+releases.
+
 6 Power
 =======
 
