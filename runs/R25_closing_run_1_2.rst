@@ -82,6 +82,29 @@ power, group and top                60.2, 272.4 mW         59.98, 270.49 mW     
 
 The group's figures equal R23's: its layout did not change after R23.
 
+The hold cells by class, from ``make hold-paths`` on R25's databases (SS,
+TT and FF each alone; "free" counts the endpoints that keep 5 ps at every
+corner without their hold cells)::
+
+  uft_group
+  class                ends  cells  delay  slack   skew derate   crpr  spare SS  spare TT  spare FF   free
+  input ports           516    787   42.2   20.5    4.3    7.3    0.0     -13.2     -17.9     -21.7     10
+  output ports            1      1   26.7   40.6    9.4   10.0   -4.1      39.3      30.2      13.9      1
+  scan links            295    295   17.6   22.6    6.5    8.6   -6.4      32.4      15.7       4.9    175
+
+  uft_top
+  input ports           259    667   72.7   38.7   -1.3   13.6    0.0     -65.7     -39.7     -34.1     10
+  output ports           56    207   70.6   71.3   14.9   23.7  -13.2      88.5      13.6       0.8      8
+  partition outputs      83    299   67.2  106.1  137.1   15.8  -15.6      98.9      59.5      38.9     83
+  register inputs       348    392   15.8   38.2    3.4   12.8  -25.3      65.4      38.6      22.4    348
+  scan links            631    871   23.3   33.1    4.0    9.4  -27.2      43.1      22.3       9.8    537
+
+At the top 986 of the 1,377 endpoints behind hold cells would keep 5 ps at
+every corner without them: the trim takes cells only off paths with less
+than 100 ps of setup, and the hold fix pads every end under 10 ps at one
+corner. These cells are within the target (6,663 against 12,020) and were
+not taken off.
+
 3 Review findings
 =================
 
@@ -98,17 +121,40 @@ worst hold path is now in a group, not at the top.
 4 Release bars
 ==============
 
-See ``doc/release_1.2.rst``, section 3, for the ``--release`` runs on this
-build from a checkout of ``5ceab13``.
+``signoff run --release`` ran on this build from a clean checkout of
+``5ceab13``, each level with its own ``--out``, from 15:52 to 17:18 UTC::
+
+  SIGNOFF PASS uft_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS uft_group-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS uft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS uft_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed at each level against the figures of ``5ceab13``.
 
 5 Open
 ======
 
-* The banks' clock leads miss their band in the group at SS (up to
-  30.6 ps, ``g_pair[2]``'s even bank) and FF (21.4 ps), and at the top at FF
-  (23.5 ps, ``u_result.g_bank[0]``). The delay cells' ratio of SS to FF
-  delay differs from the tree's, and the group's banks are fitted on
-  placement estimates (R23, R24).
+* The banks' clock leads miss their band of 0 to 20 ps in three banks. In
+  the group, ``g_pair[2]``'s even bank hangs directly on the upper tree net
+  ``clknet_1_0__f_clk`` with a lead of 25.4 ps at SS and 16.9 ps at FF on
+  the clock tree stage's estimates, because no branch source within reach
+  came early enough at both corners once its repeaters were counted; routed,
+  the lead is 30.6 ps and 21.4 ps, and the trim can only take delay cells
+  off, which makes a lead larger. At the top, ``u_result.g_bank[0]`` takes a
+  branch from the clock port with 15 delay cells: 2.3 ps at SS and 23.5 ps
+  at FF, because the chain's ratio of SS to FF delay lies above the tree's
+  (R23, R24). ``g_pair[3]``'s odd bank, on a leaf net, leads by 2.2 ps at
+  SS and trails by 0.7 ps at FF. The other 9 banks lie within the band at
+  both corners.
+* A trial after R25 gave the group the top's tap settings of R24 (direct
+  taps within 30 um, branches starting with a repeater at their source),
+  from the group's synthesis on. Its clock tree stage stopped: no tree net
+  lies within 30 um of ``g_pair[2]``'s even bank, and no branch source came
+  early enough at both corners under the branch's first guess of 0.8 ps/um
+  at SS, so the bank got neither a tap nor a branch. The settings were not
+  kept. This is the third attempt at the group's bank leads, after the fits
+  at SS and FF against each bank's own registers (R21) and the trim's
+  removal of surplus delay cells after routing (R18, R21).
 * The scan chains were not ordered again after the tree.
 * The top's tree is the tree builder's, not a trunk planned from the west
   clock pin; it meets the skew and port targets (R24).
