@@ -108,7 +108,8 @@ Level              Release bars
 ``uft_group-eco``  ``SIGNOFF PASS uft_group-eco``, 30 passed
 ``uft_top``        ``SIGNOFF FAIL uft_top``, 29 passed, failed: record
                    (run again after landing, see below)
-``uft_top-eco``    not finished (see below)
+``uft_top-eco``    ``SIGNOFF PASS uft_top-eco``, 30 passed, with R19's
+                   figures (see below)
 =================  =====================================================
 
 The two tops' release runs had not finished when this release was landed.
@@ -128,7 +129,15 @@ each with its own ``--out``:
   ``runs/signoff.csv``, was stopped twice before its verdict: once by the
   machine's out-of-memory killer after 20 checks, all passed, while other
   sign-off runs and builds ran beside it, and once by a memory guard of
-  this session after 14 checks, all passed. Its verdict is still open.
+  this session after 14 checks, all passed. It was run a third time on
+  2026-12-21 on a new build of ``269298a`` (the build machine had been
+  replaced): the layouts were rebuilt by ``make``, the ECO group's own
+  sign-off run passed with the record check against R19's figures (30
+  passed, so the rebuild equals R19's), and the ECO top's release run then
+  gave ``SIGNOFF PASS uft_top-eco: 30 passed``, the record check included.
+  A first try of that build had failed only levels and record, because the
+  ECO group's own run had not yet been made there and the top's power then
+  left out the groups. The run is listed in R25's record of the session.
 
 4 Open items and weaknesses
 ===========================
@@ -152,8 +161,8 @@ leave are these, each in its run record:
   105,000, 1.30 times.
 * The release bars of ``uft_top`` fail on the record check at this
   release's commit, whose ``runs/signoff.csv`` holds release 1.0's figures;
-  those of ``uft_top-eco`` have no verdict (section 3). The group levels
-  passed them.
+  those of ``uft_top-eco`` pass with R19's figures, which ``a307ad5``
+  committed (section 3). The group levels passed them.
 * The sign-off levels ran two at a time, and release runs beside them,
   against the machine notes' advice to run one at a time. No run ran out
   of memory.

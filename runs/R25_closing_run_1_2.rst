@@ -131,6 +131,14 @@ worst hold path is now in a group, not at the top.
 
 The record check passed at each level against the figures of ``5ceab13``.
 
+Release 1.1's ECO top, whose release run had been stopped twice by lack of
+memory, was run again in the same session on a new build of ``269298a``
+with R19's figures (those of ``a307ad5``) in ``runs/signoff.csv``: the ECO
+group's own run gave ``SIGNOFF PASS uft_group-eco: 30 passed`` with its
+record check, and the ECO top's release run ``SIGNOFF PASS uft_top-eco: 30
+passed``. A first try had failed levels and record only, as the ECO group's
+own run was not yet there.
+
 5 Open
 ======
 
