@@ -63,8 +63,9 @@ module uft_ahb
   // Core status synchronizers
   // ---------------------------------------------------------------------------
 
-  // The core reset status is tracked through a fabric reset, so that the
-  // first transfer after ahb_hresetn rises already sees the true state.
+  // The core's status levels are tracked through a fabric reset, so that the
+  // first transfer after ahb_hresetn rises already sees the true state. The
+  // core alone owns them.
   logic core_reset_seen;
   logic acknowledge_sync;
   logic acknowledge_late;
@@ -94,7 +95,7 @@ module uft_ahb
     .RESET_VALUE (1'b0)
   ) u_sync_init_done (
     .clk      (hclk),
-    .reset_n  (hresetn),
+    .reset_n  (1'b1),
     .async_in (init_done),
     .sync_out (init_done_seen)
   );
@@ -103,7 +104,7 @@ module uft_ahb
     .RESET_VALUE (1'b0)
   ) u_sync_ecc_alarm (
     .clk      (hclk),
-    .reset_n  (hresetn),
+    .reset_n  (1'b1),
     .async_in (ecc_alarm),
     .sync_out (ecc_alarm_seen)
   );

@@ -429,8 +429,20 @@ module uft_command
     end
   end
 
+  // The fabric reads these bits without a synchronizer and masks them only
+  // once it has seen the core reset, two hclk stages late. They therefore
+  // hold still through the core reset and clear in the first cycle after
+  // it, while the fabric still masks them.
+  logic reset_last;
+
+  always_ff @(posedge clk) begin
+    reset_last <= ~rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      // held
+    end else if (reset_last) begin
       status_error         <= 1'b0;
       status_corrected     <= 1'b0;
       status_uncorrectable <= 1'b0;

@@ -104,14 +104,20 @@ module uft_learn
   end
 
   // Ready is registered, so it must leave room for the learn already in the
-  // input register and for one more taken at the next edge.
+  // input register and for one more taken at the next edge. The core reset
+  // is asserted asynchronously and takes ready down at once, so that no
+  // learn is taken at the first edge of the reset.
+  logic ready_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lrn_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      lrn_ready <= init_done & (count_next + (POINTER_BITS+1)'(lrn_valid & lrn_ready) < (POINTER_BITS+1)'(DEPTH));
+      ready_q <= init_done & (count_next + (POINTER_BITS+1)'(lrn_valid & lrn_ready) < (POINTER_BITS+1)'(DEPTH));
     end
   end
+
+  assign lrn_ready = ready_q & rst_n;
 
   // ---------------------------------------------------------------------------
   // Learn hash, stages 2 and 3

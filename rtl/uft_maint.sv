@@ -356,8 +356,11 @@ module uft_maint
     end
   end
 
+  // A pass at an interval is running while its row is not 0. Once the
+  // interval is 0, such a pass stops where it is and the sweep is idle, and a
+  // SWEEP pass then starts again from row 0.
   assign sweep_waiting = age_step_waiting | sweep_fast;
-  assign sweep_idle    = ~sweep_waiting & (sweep_row == '0);
+  assign sweep_idle    = ~sweep_waiting & ((sweep_row == '0) | (age_interval == '0));
 
   // ==========================================================================
   // Operation choice
@@ -811,6 +814,8 @@ module uft_maint
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sweep_row <= '0;
+    end else if (start_fast_pass) begin
       sweep_row <= '0;
     end else if (decide & (op == OP_SWEEP)) begin
       sweep_row <= sweep_row + 1'b1;
