@@ -45,7 +45,8 @@ four through the learn broadcast.
 
 A learn is taken at a ``clk`` edge at which ``lrn_valid`` and ``lrn_ready`` are
 both 1. ``lrn_ready`` is 0 during the init and while the copy's learn path is
-full. The four copies drop their readies independently, so the arbiter must hold
+full. The learn path holds up to 8 learns, and a learn taken while it is empty
+reaches its group's learn buffer 7 ``clk`` cycles later. The four copies drop their readies independently, so the arbiter must hold
 a learn for each copy until that copy has taken it, or drop it for that copy on
 its own terms. A copy that misses a learn keeps its old entry for the station
 until the next learn.

@@ -152,7 +152,8 @@ of the key.
 
 A bank word has 128 bits: 120 data bits in 119:0 and 8 check bits in 127:120.
 The data bits of an entry are listed in the following table. Bits that a format
-does not name are written as 0.
+does not name are written as 0. A learn writes them as 0, and a refresh or a
+sweep step keeps them as read.
 
 ==========  ============================  =====================================================
 Bits        Field                         Use
@@ -336,7 +337,8 @@ requested back to back.
 
 A MAC source lookup that hits a dynamic entry with hit bit 0 queues a refresh
 of that bank and row in its group. The queue holds 4; a refresh that finds it
-full is dropped and counted. A refresh reads the word and, if it is still a
+full is dropped and counted. A refresh leaves the queue when the engine starts
+it. A refresh reads the word and, if it is still a
 valid dynamic MAC entry, writes it back with hit 1 and aged 0. The refresh does
 not compare the key.
 
@@ -378,8 +380,10 @@ Offset   Name          Type  Function
 0x054    IRQ_ENABLE    RW    enables of IRQ_STATUS
 =======  ============  ====  ===========================================================
 
-Write-only registers read as 0. ``irq`` is 1 when any enabled IRQ_STATUS bit is
-1. STATUS bits 3 and 6 are cleared when the core takes the next command, bits 4
+Write-only registers read as 0. Bits that the table does not name read as 0 and
+are ignored on a write, and a command ignores the ADDRESS and WDATA bits that it
+does not use. Words that the last read command does not fill are undefined.
+``irq`` is 1 when any enabled IRQ_STATUS bit is 1. STATUS bits 3 and 6 are cleared when the core takes the next command, bits 4
 and 5 are set by each TABLE_READ and TABLE_WRITE_IF and kept through other
 commands, and all four are cleared by the core reset. A TABLE_READ_RAW ends
 before the engine checks the word, so it sets bits 4 and 5 to 0. They read
@@ -399,8 +403,9 @@ commands are listed in the following table.
 ======  ===============  ============================================================================
 Code    Command          Effect
 ======  ===============  ============================================================================
-0x1     TABLE_READ       corrected word of (group, bank, row) into RDATA0-3 (data in 119:0, its check
-                         byte in 127:120); with double, bank+1 into RDATA4-7; STATUS bits 4 and 5
+0x1     TABLE_READ       corrected word of (group, bank, row) into RDATA0-3 (data in 119:0, the check
+                         byte encoded from the returned data in 127:120); with double, bank+1 into
+                         RDATA4-7; STATUS bits 4 and 5
 0x2     TABLE_WRITE      data bits 119:0 of WDATA0-3, encoded, to (group, bank, row); with double
                          also WDATA4-7 to bank+1, both in one slot
 0x3     TABLE_READ_RAW   the stored 128 bits of (group, bank, row) into RDATA0-3, uncorrected
@@ -433,7 +438,8 @@ TABLE_READ, TABLE_WRITE or TABLE_WRITE_IF with double at an odd bank. The raw
 commands ignore double, so a raw command with double at an odd bank acts on
 that one bank without an error. A table command waits for the group's engine
 (section 4.1). A result-table command takes the result table in a cycle in which
-no lookup reads it.
+no IPv4, IPv6 or exact-match hit reads it, so it waits while such a hit comes in
+every cycle.
 
 5.3 Counters
 ------------
@@ -441,22 +447,22 @@ no lookup reads it.
 The counters are 32 bits wide, count every group's events, and wrap. They are
 listed in the following table.
 
-=====  ==================  =====================================================
+=====  ==================  ======================================================
 Index  Counter             Counts
-=====  ==================  =====================================================
+=====  ==================  ======================================================
 0      learn_added         learns written to a free slot
 1      learn_updated       learns that rewrote a dynamic entry
 2      learn_static        learns that met a static entry
 3      bucket_full         learns dropped for a full bucket
 4      refresh_done        refreshes written
 5      refresh_dropped     refreshes dropped for a full queue
-6      ecc_corrected       corrected words written back by the sweep
+6      ecc_corrected       corrected words that the sweep writes back or ages out
 7      ecc_uncorrectable   uncorrectable words read by the engine
 8      aged_out            entries invalidated by the sweep
 9      sweep_passes        sweep passes ended, one count for each group
 10     lookups             lookups taken
 11     hits                lookups that hit
-=====  ==================  =====================================================
+=====  ==================  ======================================================
 
 The ECC alarm is set by an uncorrectable word read by the engine and cleared by
 COUNTER_CLEAR and by the core reset.
@@ -468,7 +474,9 @@ COUNTER_CLEAR and by the core reset.
 synchronizer. It must be held low for at least 16 ``clk`` cycles and 4 ``hclk``
 cycles. ``ahb_hresetn`` is released on an ``hclk`` edge and must be held low for
 at least 4 ``hclk`` cycles. An AHB transfer whose address phase is in the first
-cycle after ``ahb_hresetn`` rises completes normally.
+cycle after ``ahb_hresetn`` rises completes normally. ``hclk`` may stop while no
+AHB transfer or command is outstanding and both resets are high; lookups and
+learns go on.
 
 ``key_valid`` is ignored at the first two ``clk`` edges after ``rst_n`` rises. At
 the third edge it is taken if ``rst_n`` rose at least one setup time before the
@@ -584,9 +592,10 @@ Uncorrectable error in a word      The word is never a hit and never free. Every
                                    the word and counts it.
 Error arising after an engine      The engine writes the words that it formed from its read, so
 read                               a word that it rewrites is written clean.
-Map change and traffic             Lookups and learns taken before the MAP_WRITE takes effect
-                                   use the old group, and those after it the new one. Those in
-                                   flight during the command may use either group.
+Map change and traffic             Lookups taken before the MAP_WRITE takes effect use the old
+                                   group, and those after it the new one. A learn takes its
+                                   group when it leaves the learn path, so learns waiting
+                                   during the command may use either group.
 Init and requests                  Lookups are answered as a miss with ``res_error`` 0 and read
                                    no bank. ``lrn_ready`` is 0 and table commands wait until
                                    every group has ended its init. Result-table and map commands
@@ -598,8 +607,9 @@ group                              sweep steps and table commands wait until a f
                                    the learn path is full, and the AHB command stays busy. No
                                    lookup is delayed.
 Result-table command and lookup    The command takes the result table in a cycle in which no
-                                   lookup reads it. A lookup that reads before a RESULT_WRITE
-                                   gets the old word.
+                                   IPv4, IPv6 or exact-match hit reads it, so it waits while
+                                   such a hit comes in every cycle. A lookup that reads before
+                                   a RESULT_WRITE gets the old word.
 CPU read and engine write          The read returns the words as they were at its own read slot.
 =================================  ==============================================================
 
@@ -614,10 +624,10 @@ lookup takes adds one cycle to the operation that needs it.
 =====================  ====================================================  ==========
 Operation              Bank slots                                            Next at
 =====================  ====================================================  ==========
-Refresh                read at S+1, write at S+8 (no write if nothing        S+9 (S+7)
-                       changes)
+Refresh                read at S+1, write at S+8 (no write unless the word   S+9 (S+7)
+                       is a valid, correctable dynamic MAC entry)
 Learn                  read at S+1, the k-th changed pair written at S+7+k   S+8+k (S+7)
-Sweep row step         read at S+1, the k-th changed pair written at S+7+k   S+12
+Sweep row step         read at S+1, the k-th changed pair written at S+7+k   S+8+k (S+7)
 MNT_WRITE              write at S+2                                          S+3
 MNT_WRITE_IF           read at S+1, write at S+8 (no write if refused)       S+9 (S+7)
 MNT_READ               read at S+1, data at S+7                              S+8
