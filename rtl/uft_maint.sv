@@ -341,7 +341,7 @@ module uft_maint
       age_step_waiting <= 1'b0;
     end else if (age_tick & ~init_active) begin
       age_step_waiting <= 1'b1;
-    end else if (start_sweep) begin
+    end else if (start_sweep | start_fast_pass) begin
       age_step_waiting <= 1'b0;
     end
   end
@@ -356,11 +356,11 @@ module uft_maint
     end
   end
 
-  // A pass at an interval is running while its row is not 0. Once the
-  // interval is 0, such a pass stops where it is and the sweep is idle, and a
-  // SWEEP pass then starts again from row 0.
+  // A timed pass is under way while its row is not 0. Once the interval is
+  // 0 such a pass stops where it is, and a SWEEP pass starts again from row 0
+  // and takes over a step that still waits.
   assign sweep_waiting = age_step_waiting | sweep_fast;
-  assign sweep_idle    = ~sweep_waiting & ((sweep_row == '0) | (age_interval == '0));
+  assign sweep_idle    = ~sweep_fast & ((sweep_row == '0) | (age_interval == '0));
 
   // ==========================================================================
   // Operation choice
