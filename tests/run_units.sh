@@ -52,12 +52,23 @@ units=(
   "uft_ahb_handshake:uft_sync.sv uft_clock_gate.sv uft_ahb.sv"
   "uft_command_handshake:uft_sync.sv uft_clock_gate.sv uft_command.sv"
   "uft_dispatch:uft_dispatch.sv"
+  "uft_ahb_status:uft_sync.sv uft_clock_gate.sv uft_ahb.sv"
+  "uft_status_reset:uft_sync.sv uft_clock_gate.sv uft_ahb.sv uft_command.sv"
+  "uft_learn_reset:uft_reset_sync.sv uft_clock_gate.sv uft_hash.sv uft_learn.sv"
+  "uft_group_sweep:uft_clock_gate.sv uft_sram_256x128.sv uft_ecc_encode.sv uft_ecc_decode.sv uft_bank_pair.sv uft_hit_select.sv uft_issue.sv uft_maint.sv uft_group.sv tb/macros/fakeram_256x128.sv"
 )
 for unit in "${units[@]}"; do
   name="${unit%%:*}"
+  if [[ -n "${UNIT_ONLY:-}" && " $UNIT_ONLY " != *" $name "* ]]; then
+    continue
+  fi
   sources=("$rtl/uft_pkg.sv")
   for file in ${unit#*:}; do
-    sources+=("$rtl/$file")
+    if [[ "$file" == */* ]]; then
+      sources+=("$file")
+    else
+      sources+=("$rtl/$file")
+    fi
   done
   verilator --binary --timing --assert -j 4 -Wno-fatal --top-module "${name}_tb" \
     --Mdir "$build/$name" -o "${name}_tb" \
