@@ -45,11 +45,13 @@ four through the learn broadcast.
 
 A learn is taken at a ``clk`` edge at which ``lrn_valid`` and ``lrn_ready`` are
 both 1. ``lrn_ready`` is 0 during the init and while the copy's learn path is
-full. The learn path holds up to 8 learns, and a learn taken while it is empty
-reaches its group's learn buffer 7 ``clk`` cycles later. The four copies drop their readies independently, so the arbiter must hold
-a learn for each copy until that copy has taken it, or drop it for that copy on
-its own terms. A copy that misses a learn keeps its old entry for the station
-until the next learn.
+full, and it falls as soon as ``rst_n`` is asserted. It can then fall anywhere
+in a ``clk`` cycle, so the learn arbiter should be reset by the same ``rst_n``.
+The learn path holds up to 8 learns, and a learn taken while it is empty reaches
+its group's learn buffer 7 ``clk`` cycles later. The four copies drop their
+readies independently, so the arbiter must hold a learn for each copy until that
+copy has taken it, or drop it for that copy on its own terms. A copy that misses
+a learn keeps its old entry for the station until the next learn.
 
 2.2 Age refresh through the learn arbiter
 -----------------------------------------
@@ -133,7 +135,7 @@ Result table                        kept                                kept
 Repartition map                     entry ``i`` = ``i`` modulo 4        kept
 Aging interval                      0, so aging stops                   kept
 Counters, ECC alarm                 cleared                             kept
-STATUS bits 3 to 6                  cleared                             kept
+STATUS bits 3 to 6                  cleared after the reset             kept
 STATUS bit 0 (busy)                 cleared                             cleared
 IRQ_STATUS bit 0, IRQ_ENABLE        kept                                cleared
 ADDRESS, WDATA                      kept                                kept
@@ -169,7 +171,7 @@ from STATUS bits 3 to 6. The handshake follows these rules:
 ---------------
 
 The STATUS bits are listed in the following table. Bits 3 to 6 read 0 while
-busy is 1 or the core is in reset.
+busy or STATUS bit 1 is 1.
 
 =====  ====================  ===================================================================
 Bit    Name                  Rule
@@ -187,7 +189,8 @@ Bit    Name                  Rule
 =====  ====================  ===================================================================
 
 Bits 3 and 6 are cleared when the core takes the next command. Bits 4 and 5 are
-kept through other commands. All four are cleared by the core reset.
+kept through other commands. All four hold through the core reset and are
+cleared in the first ``clk`` cycle after it, while bit 1 still reads 1.
 
 3.5 Init window
 ---------------

@@ -20,7 +20,8 @@ registers, fully enough to verify the block from.
 -------------
 
 The ports of ``uft_top`` are listed in the following table. Every data port is
-registered inside the block at the pins.
+registered inside the block at the pins, and ``lrn_ready`` is also gated by the
+core reset (section 6).
 
 ====================  ====  =====  ======================================================
 Port                  Dir   Clock  Function
@@ -327,10 +328,17 @@ hit      aged     Sweep step
 =======  =======  ==========================================
 
 A dynamic MAC entry therefore leaves the table at the third sweep visit after
-its last learn or refresh, which is at least two pass times later. With ``cfg_age_interval`` = N > 0 a
-row step is requested every N cycles and passes follow each other. The SWEEP
-command starts a pass at once in every group whose sweep is idle, with row steps
-requested back to back.
+its last learn or refresh, which is at least two pass times later. With
+``cfg_age_interval`` = N > 0 a row step is requested every N cycles and passes
+follow each other. The SWEEP command starts a pass at once in every group whose
+sweep is idle, with row steps requested back to back from row 0. A group's sweep
+is idle when no SWEEP pass runs and its interval is 0 or its timed pass is at
+row 0, so a SWEEP that meets a timed pass under way starts nothing. Idle is
+judged when the engine takes the command (section 4.1). A SWEEP pass takes over
+a row step that still waits. AGE_CONFIG 0 stops a timed pass once the row step
+already requested, if any, has run. A later AGE_CONFIG N > 0 resumes the pass
+from the row that it reached, unless a SWEEP pass has run since, which leaves
+the sweep at row 0.
 
 4.4 Refresh
 -----------
@@ -383,12 +391,14 @@ Offset   Name          Type  Function
 Write-only registers read as 0. Bits that the table does not name read as 0 and
 are ignored on a write, and a command ignores the ADDRESS and WDATA bits that it
 does not use. Words that the last read command does not fill are undefined.
-``irq`` is 1 when any enabled IRQ_STATUS bit is 1. STATUS bits 3 and 6 are cleared when the core takes the next command, bits 4
-and 5 are set by each TABLE_READ and TABLE_WRITE_IF and kept through other
-commands, and all four are cleared by the core reset. A TABLE_READ_RAW ends
-before the engine checks the word, so it sets bits 4 and 5 to 0. They read
-0 while busy is 1 or the core is in reset. ADDRESS and WDATA are the held command words: they have no reset, and a
-command copies them when the core takes it.
+``irq`` is 1 when any enabled IRQ_STATUS bit is 1. STATUS bits 3 and 6 are
+cleared when the core takes the next command, bits 4 and 5 are set by each
+TABLE_READ and TABLE_WRITE_IF and kept through other commands, and all four hold
+through the core reset and are cleared in the first ``clk`` cycle after it. A
+TABLE_READ_RAW ends before the engine checks the word, so it sets bits 4 and 5
+to 0. They read 0 while busy or STATUS bit 1 is 1. ADDRESS and WDATA are the
+held command words: they have no reset, and a command copies them when the core
+takes it.
 
 5.2 Commands
 ------------
@@ -472,11 +482,12 @@ COUNTER_CLEAR and by the core reset.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. It must be held low for at least 16 ``clk`` cycles and 4 ``hclk``
-cycles. ``ahb_hresetn`` is released on an ``hclk`` edge and must be held low for
-at least 4 ``hclk`` cycles. An AHB transfer whose address phase is in the first
-cycle after ``ahb_hresetn`` rises completes normally. ``hclk`` may stop while no
-AHB transfer or command is outstanding and both resets are high; lookups and
-learns go on.
+cycles. ``lrn_ready`` falls as soon as ``rst_n`` is asserted, so no learn is
+taken in the core reset. ``ahb_hresetn`` is released on an ``hclk`` edge and
+must be held low for at least 4 ``hclk`` cycles. An AHB transfer whose address
+phase is in the first cycle after ``ahb_hresetn`` rises completes normally.
+``hclk`` may stop while no AHB transfer or command is outstanding and both
+resets are high; lookups and learns go on.
 
 ``key_valid`` is ignored at the first two ``clk`` edges after ``rst_n`` rises. At
 the third edge it is taken if ``rst_n`` rose at least one setup time before the

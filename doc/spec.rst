@@ -57,7 +57,7 @@ synchronizer. The two stages of ``u_reset_sync`` are the only flops with an
 asynchronous reset, and they stay off the scan chains. Every other reset is
 synchronous, so no scan flop has an asynchronous reset pin. Most data
 registers (keys, tags, payloads, the held command words and the read data) have
-no reset, and neither do the status synchronizers of the handshake (section
+no reset, and neither do the status synchronizers into ``hclk`` (section
 6.2).
 
 2.2 Units
@@ -107,12 +107,14 @@ Request toggle                                hclk to clk  synchronizer and two 
 Acknowledge toggle                            clk to hclk  synchronizer and two more stages
 Registered fabric reset                       hclk to clk  synchronizer without reset
 Core-reset status                             clk to hclk  synchronizer without reset
-Init done, ECC alarm                          clk to hclk  synchronizer
+Init done, ECC alarm                          clk to hclk  synchronizer without reset
 Held command, address and write-data words    hclk to clk  held still until the synchronized request
                                                            loads them
 Read data, STATUS bits 3 to 6                 clk to hclk  held still from before the acknowledge until
-                                                           the next command, read only while busy is 0
-                                                           and the core is out of reset
+                                                           the next command, read only while busy and
+                                                           STATUS bit 1 are 0. The status bits hold
+                                                           through the core reset and clear in the
+                                                           first ``clk`` cycle after it
 ============================================  ===========  ==============================================
 
 3 Table organization
@@ -305,7 +307,14 @@ are listed here, and the handshake model checks them:
 * The held words have no reset.
 * The core-reset status into ``hclk`` and ``ahb_hresetn`` into ``clk`` pass
   synchronizers without a reset of their own, so each reset is seen whatever the
-  other domain does.
+  other domain does. The init-done and ECC-alarm levels belong to the core
+  alone, so their synchronizers into ``hclk`` have no reset either, and the
+  first transfer after ``ahb_hresetn`` rises reads them as the core holds them.
+* STATUS bits 3 to 6 reach ``ahb_hrdata`` without a synchronizer. They hold
+  still through the core reset and clear in the first ``clk`` cycle after it.
+  The fabric masks them from two ``hclk`` stages after ``rst_n`` falls until
+  two stages after the core has left reset, so they never change while it
+  reads them.
 
 A toggle that a reset clears must never take effect in the other domain before
 the status of that reset. ``rst_n`` asserts the core reset status at once and
