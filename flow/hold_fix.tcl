@@ -69,7 +69,43 @@ foreach name $HOLD_CELLS {
   lappend delay_cells {*}[get_lib_cells */$name]
 }
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $HOLD_FIX_MARGIN -setup_margin $HOLD_FIX_SETUP_MARGIN
+if {$HOLD_FIX_METHOD eq "repair"} {
+  repair_timing -hold -hold_margin $HOLD_FIX_MARGIN -setup_margin $HOLD_FIX_SETUP_MARGIN
+} else {
+  # One delay cell before each end pin that is still short, in rounds. The
+  # group's repair_timing put 1,093 cells over the whole block for 4 short
+  # ends (R26), so the group takes this way.
+  set cell [lindex $delay_cells 0]
+  for {set round 1} {$round <= $HOLD_FIX_ROUNDS} {incr round} {
+    set short {}
+    foreach scene $corners {
+      with_output_to_variable text {report_checks -path_delay min -scenes $scene -format end \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $HOLD_FIX_MARGIN}
+      foreach row [split $text \n] {
+        if {[regexp {^(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $row -> name]} {
+          lappend short $name
+        }
+      }
+    }
+    set short [lsort -unique $short]
+    puts "hold fix: round $round, [llength $short] ends under $HOLD_FIX_MARGIN ps"
+    if {$short eq {}} {
+      break
+    }
+    foreach name $short {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        puts "hold fix: $name is a port, left"
+        continue
+      }
+      if {[get_property $pin slack_max] < $HOLD_FIX_SETUP_MARGIN + $HOLD_FIX_CELL_SETUP} {
+        puts "hold fix: $name left, setup [get_property $pin slack_max]"
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_fix -net_name hold_fix_net
+    }
+  }
+}
 set_dont_use $delay_cells
 
 # New cells and resized cells, and the nets on their pins.

@@ -206,6 +206,7 @@ GROUP_SDC     := constraints/uft_group_func.sdc constraints/uft_ocv.sdc
 # input ports bind at TT, which is measured too.
 uft_group_HOLD_TRIM    := 1
 uft_group_TRIM_CORNERS := SS TT FF
+uft_group_HOLD_FIX     := 1
 $(eval $(call layout_level,uft_group,$(GROUP_NETLIST),$(GROUP_SDC),))
 
 GROUP_VIEWS := $(BUILD)/uft_group/uft_group.lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/uft_group/uft_group_$(corner).lib)

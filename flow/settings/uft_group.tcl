@@ -137,6 +137,18 @@ set TRIM_HOLD_ALL        1
 set TRIM_SETUP_TARGET    100
 set TRIM_HOLD_MARGIN     10
 
+# ---------------------------------------------------------------- hold fix
+# Ends still under HOLD_FIX_MARGIN on the extracted routes get a delay cell
+# before their pin, round by round (flow/hold_fix.tcl). A scan link without
+# a hold cell, between two leaves 28 ps apart, came out of the trim at
+# -3.2 ps at FF (R26). A pin takes a cell only with HOLD_FIX_SETUP_MARGIN
+# of setup left after the cell's HOLD_FIX_CELL_SETUP at SS.
+set HOLD_FIX_METHOD       pins
+set HOLD_FIX_ROUNDS       3
+set HOLD_FIX_MARGIN       10
+set HOLD_FIX_SETUP_MARGIN 30
+set HOLD_FIX_CELL_SETUP   40
+
 # ---------------------------------------------------------------- routing
 # A quarter of each layer is held back in global routing. M6 over the banks
 # holds most of what overflows that share, all within its real tracks, and

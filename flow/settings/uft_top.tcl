@@ -174,6 +174,7 @@ set PORT_SKEW_SKIP       {clk hclk scan_en test_mode rst_n}
 # from the routed database on (flow/hold_fix.tcl). Repaired on global routes
 # with 15 ps, some ends of the routed top kept only 0 to 4 ps; setup at SS
 # keeps the 40 ps that the targets ask, with 10 ps for the wires to come.
+set HOLD_FIX_METHOD       repair
 set HOLD_FIX_MARGIN       10
 set HOLD_FIX_SETUP_MARGIN 50
 set FILL_CELLS           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
