@@ -23,7 +23,7 @@ NOT_CELLS = {"macros", "taps", "fill and decap"}
 # Names that the place-and-route steps and the flow's own scripts give the
 # cells they add. A rule with a kind only takes masters of that kind.
 NAME_RULES = [
-    ("hold cells", re.compile(r"^hold\d+$"), "buffer"),
+    ("hold cells", re.compile(r"^(hold|hold_fix)\d+$"), "buffer"),
     ("repair buffers", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew)\d+$"), "buffer"),
     ("rebuilt logic", re.compile(r"^remap\d+$"), "logic"),
     ("port buffers", re.compile(r"^(port_buffer_|input|output)\d+$"), "buffer"),
