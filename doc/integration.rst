@@ -312,27 +312,28 @@ the pin and has no hold check.
 The top balances its own registers to the groups' insertion delay (Twiner-UFT
 specification, section 9). The figures of the clock trees at the boundary,
 as sign-off reports them, are listed in the following table for release 1.1
-(run R19) and release 1.2 (run R25). The top's figures count its own
-registers only.
+(run R19), release 1.2 (run R25) and release 1.3 (run R27). The top's
+figures count its own registers only.
 
-=============  =====  ======================================  ====================  ====================
-Level          Clock  Figure                                  1.1 (R19)             1.2 (R25)
-=============  =====  ======================================  ====================  ====================
-``uft_group``  clk    clock latency, SS                       334.3 ps              225.5 ps
-``uft_group``  clk    clock skew                              57.2 ps               21.7 ps
-``uft_group``  clk    port-register skew                      21.2 ps               9.1 ps
-``uft_top``    clk    clock latency, SS                       866.6 ps              567.4 ps
-``uft_top``    both   clock skew                              105.4 ps              58.1 ps
-``uft_top``    clk    port-register skew                      42.7 ps               25.9 ps
-``uft_top``    both   clock slew at a register, TT            (not listed)          27.1 ps
-=============  =====  ======================================  ====================  ====================
+=============  =====  ======================================  ============  ============  ============
+Level          Clock  Figure                                  1.1 (R19)     1.2 (R25)     1.3 (R27)
+=============  =====  ======================================  ============  ============  ============
+``uft_group``  clk    clock latency, SS                       334.3 ps      225.5 ps      227.1 ps
+``uft_group``  clk    clock skew                              57.2 ps       21.7 ps       47.8 ps
+``uft_group``  clk    port-register skew                      21.2 ps       9.1 ps        24.3 ps
+``uft_top``    clk    clock latency, SS                       866.6 ps      567.4 ps      568.0 ps
+``uft_top``    both   clock skew                              105.4 ps      58.1 ps       72.1 ps
+``uft_top``    clk    port-register skew                      42.7 ps       25.9 ps       24.1 ps
+``uft_top``    both   clock slew at a register, TT            (not listed)  27.1 ps       22.4 ps
+=============  =====  ======================================  ============  ============  ============
 
 The top's ``clk`` latency includes the groups' own insertion delay, to which
 it is balanced. In release 1.2 the top's registers arrive at 542.6 ps at SS
-and 351.5 ps at FF on average, and ``hclk``'s at 340.9 ps and 219.1 ps
+and 351.5 ps at FF on average, and ``hclk``'s at 340.9 ps and 219.1 ps; in
+release 1.3 at 542.8 and 352.4 ps, and ``hclk``'s at 223.2 and 143.3 ps
 (``make clock-figures``, each corner alone, without derates). The ECO leaves
 the group's clock tree as it is, and the ECO group's figures differ from the
-base's by under 0.5 ps (runs R19, R25).
+base's by under 0.5 ps (runs R19, R25, R27).
 
 The top's own timing views (``uft_top_SS.lib`` and its kin in the hand-off)
 change with its tree in release 1.2: its registers' clock arrives about
@@ -340,89 +341,97 @@ change with its tree in release 1.2: its registers' clock arrives about
 leave and its inputs are taken earlier against the ``clk`` pin. The views
 were not compared pin by pin. The chip's budgets for the top's ports are
 unchanged, and sign-off meets them with +73.5 ps of setup at SS and
-+15.3 ps of hold at FF.
++15.3 ps of hold at FF in 1.2, and +59.0 ps and +11.7 ps in 1.3.
 
-5.3 The group's view in release 1.2
------------------------------------
+5.3 The group's view
+--------------------
 
 Release 1.2 keeps the group's pins, their order and the RTL, and changes its
 clock tree and hold cells, so its timing views change. The figures that a
 top sees at the group's pins are listed in the following table, for the SS
-and FF views of release 1.1 (run R19) and 1.2 (run R23; R25 rebuilt the
-same group). Constraints are read
+and FF views of release 1.1 (run R19), 1.2 (run R23; R25 rebuilt the
+same group) and 1.3 (run R27). Constraints are read
 at a clock and data slew of 20 ps, delays at a load of about 11.5 fF, and
 each range gives the least, the mean and the largest over the pins.
 
-==============================  =================================  =================================
-Figure, SS view                 Release 1.1                        Release 1.2
-==============================  =================================  =================================
-clock tree path, max and min    377.5 ps, 229.3 ps                 234.7 ps, 180.5 ps
-input setup                     -176.5, -116.4, -24.8 ps           -96.8, -52.5, 42.3 ps
-input hold                      150.8, 194.1, 241.5 ps             57.1, 114.8, 150.5 ps
-clock to output                 450.2, 493.5, 571.7 ps             329.8, 384.3, 509.8 ps
-==============================  =================================  =================================
+==============================  =================================  =================================  =================================
+Figure, SS view                 Release 1.1                        Release 1.2                        Release 1.3
+==============================  =================================  =================================  =================================
+clock tree path, max and min    377.5 ps, 229.3 ps                 234.7 ps, 180.5 ps                 248.8 ps, 165.4 ps
+input setup                     -176.5, -116.4, -24.8 ps           -96.8, -52.5, 42.3 ps              -95.3, -36.7, 57.3 ps
+input hold                      150.8, 194.1, 241.5 ps             57.1, 114.8, 150.5 ps              70.0, 114.5, 166.9 ps
+clock to output                 450.2, 493.5, 571.7 ps             329.8, 384.3, 509.8 ps             320.0, 384.6, 462.1 ps
+==============================  =================================  =================================  =================================
 
-==============================  =================================  =================================
-Figure, FF view                 Release 1.1                        Release 1.2
-==============================  =================================  =================================
-clock tree path, max and min    209.4 ps, 136.4 ps                 153.8 ps, 117.8 ps
-input setup                     -91.1, -64.1, -12.1 ps             -69.3, -50.0, 12.1 ps
-input hold                      82.8, 106.1, 125.4 ps              46.5, 85.8, 99.9 ps
-clock to output                 235.7, 262.6, 327.9 ps             190.7, 224.4, 348.2 ps
-==============================  =================================  =================================
+==============================  =================================  =================================  =================================
+Figure, FF view                 Release 1.1                        Release 1.2                        Release 1.3
+==============================  =================================  =================================  =================================
+clock tree path, max and min    209.4 ps, 136.4 ps                 153.8 ps, 117.8 ps                 158.6 ps, 108.3 ps
+input setup                     -91.1, -64.1, -12.1 ps             -69.3, -50.0, 12.1 ps              -68.4, -42.4, 20.0 ps
+input hold                      82.8, 106.1, 125.4 ps              46.5, 85.8, 99.9 ps                52.4, 87.2, 109.4 ps
+clock to output                 235.7, 262.6, 327.9 ps             190.7, 224.4, 348.2 ps             189.7, 222.2, 263.6 ps
+==============================  =================================  =================================  =================================
 
 The group's clock reaches its registers about 140 ps sooner at SS, so its
 outputs leave and its inputs are taken earlier against its clock pin, and a
 top that balances its registers to the group's insertion, as ``uft_top``
 does, moves its own tree by as much. The top's own synthesis reads fixed budgets
 taken from release 1.1's SS view (``constraints/uft_group_budget.tsv``), so
-its netlist is the same for both views.
+its netlist is the same for both views. Release 1.3 changes the group's RTL
+in its sweep control only, but its layout was redone, and its views move
+by up to 85 ps at the pins' extremes (the largest clock to output at FF
+falls from 348.2 to 263.6 ps), with the means within 16 ps of 1.2's.
 
-5.4 The top's view in release 1.2
----------------------------------
+5.4 The top's view
+------------------
 
 The chip team times ``uft_top`` by its own views, which change with the
 top's tree in release 1.2. The figures at its pins are listed in the
 following table for the SS and FF views of release 1.1 (rebuilt from commit
 ``269298a`` on the machine of R25, whose routed top gives R18's flow
-figures) and of 1.2 (run R25), read by ``scripts/view_summary.py``:
+figures), of 1.2 (run R25) and of 1.3 (run R27), read by
+``scripts/view_summary.py``:
 constraints at a clock and data slew of 20 ps, delays at a load of 11.5 fF,
 the worse of the rising and falling tables of each pin, and each range the
 least, the mean and the largest over the pins timed against that clock.
 
-==============================  =================================  =================================
-Figure, SS view                 Release 1.1                        Release 1.2
-==============================  =================================  =================================
-``clk`` tree path, max and min  1,000.5 ps, 740.8 ps               645.9 ps, 527.4 ps
-``clk`` input setup             -498.4, -456.5, -363.8 ps          -288.2, -244.0, -159.6 ps
-``clk`` input hold              556.3, 632.5, 685.4 ps             286.4, 389.8, 422.8 ps
-``clk`` clock to output         982.4, 1,026.6, 1,108.3 ps         707.7, 830.0, 894.3 ps
-``hclk`` tree path, max, min    392.2 ps, 348.8 ps                 370.1 ps, 350.3 ps
-``hclk`` input setup            -174.3, 67.5, 433.2 ps             -166.0, 53.1, 440.6 ps
-``hclk`` input hold             -30.3, 220.9, 289.8 ps             122.5, 213.7, 286.7 ps
-``hclk`` clock to output        479.2, 764.0, 868.9 ps             577.0, 907.2, 1,061.0 ps
-==============================  =================================  =================================
+==============================  =================================  =================================  =================================
+Figure, SS view                 Release 1.1                        Release 1.2                        Release 1.3
+==============================  =================================  =================================  =================================
+``clk`` tree path, max and min  1,000.5 ps, 740.8 ps               645.9 ps, 527.4 ps                 609.4 ps, 471.6 ps
+``clk`` input setup             -498.4, -456.5, -363.8 ps          -288.2, -244.0, -159.6 ps          -319.3, -259.1, 138.2 ps
+``clk`` input hold              556.3, 632.5, 685.4 ps             286.4, 389.8, 422.8 ps             354.4, 397.7, 443.1 ps
+``clk`` clock to output         982.4, 1,026.6, 1,108.3 ps         707.7, 830.0, 894.3 ps             730.3, 856.9, 906.6 ps
+``hclk`` tree path, max, min    392.2 ps, 348.8 ps                 370.1 ps, 350.3 ps                 242.4 ps, 226.5 ps
+``hclk`` input setup            -174.3, 67.5, 433.2 ps             -166.0, 53.1, 440.6 ps             -76.8, 180.9, 494.3 ps
+``hclk`` input hold             -30.3, 220.9, 289.8 ps             122.5, 213.7, 286.7 ps             -66.8, 78.5, 164.2 ps
+``hclk`` clock to output        479.2, 764.0, 868.9 ps             577.0, 907.2, 1,061.0 ps           456.3, 636.4, 752.7 ps
+==============================  =================================  =================================  =================================
 
-==============================  =================================  =================================
-Figure, FF view                 Release 1.1                        Release 1.2
-==============================  =================================  =================================
-``clk`` tree path, max and min  525.3 ps, 414.9 ps                 397.1 ps, 341.3 ps
-``clk`` input setup             -292.1, -271.3, -221.6 ps          -225.5, -207.2, -144.6 ps
-``clk`` input hold              315.5, 359.5, 376.1 ps             220.3, 280.1, 293.9 ps
-``clk`` clock to output         527.1, 543.6, 609.6 ps             430.3, 485.8, 511.9 ps
-``hclk`` tree path, max, min    199.5 ps, 185.5 ps                 232.9 ps, 218.4 ps
-``hclk`` input setup            -99.4, 20.2, 232.8 ps              -126.9, -15.1, 194.5 ps
-``hclk`` input hold             -30.7, 126.9, 159.8 ps             106.9, 154.9, 189.1 ps
-``hclk`` clock to output        259.1, 397.1, 443.1 ps             338.0, 499.1, 576.6 ps
-==============================  =================================  =================================
+==============================  =================================  =================================  =================================
+Figure, FF view                 Release 1.1                        Release 1.2                        Release 1.3
+==============================  =================================  =================================  =================================
+``clk`` tree path, max and min  525.3 ps, 414.9 ps                 397.1 ps, 341.3 ps                 398.5 ps, 311.4 ps
+``clk`` input setup             -292.1, -271.3, -221.6 ps          -225.5, -207.2, -144.6 ps          -241.2, -217.4, -12.2 ps
+``clk`` input hold              315.5, 359.5, 376.1 ps             220.3, 280.1, 293.9 ps             272.1, 288.4, 306.1 ps
+``clk`` clock to output         527.1, 543.6, 609.6 ps             430.3, 485.8, 511.9 ps             441.2, 496.3, 534.2 ps
+``hclk`` tree path, max, min    199.5 ps, 185.5 ps                 232.9 ps, 218.4 ps                 153.8 ps, 145.2 ps
+``hclk`` input setup            -99.4, 20.2, 232.8 ps              -126.9, -15.1, 194.5 ps            -60.2, 63.5, 215.5 ps
+``hclk`` input hold             -30.7, 126.9, 159.8 ps             106.9, 154.9, 189.1 ps             -1.9, 69.7, 112.4 ps
+``hclk`` clock to output        259.1, 397.1, 443.1 ps             338.0, 499.1, 576.6 ps             257.5, 346.6, 397.2 ps
+==============================  =================================  =================================  =================================
 
 On ``clk`` the top's clock reaches its registers about 300 ps sooner at SS,
 so its outputs leave about 200 ps sooner and its inputs are taken about
 210 ps sooner against the pin, with a narrower spread. On ``hclk`` the tree
 is a little longer at FF and the clock-to-output grew by up to 190 ps at SS;
-the paths behind that were not traced here. A chip that budgets the top's ports from these views must take the new
-ones; the ports' budgets of the requirements are met by sign-off in both
-releases.
+the paths behind that were not traced here. In release 1.3 the ``hclk``
+tree is about 130 ps shorter at SS than in 1.2, so the fabric ports' hold
+reaches -66.8 ps at SS and their clock to output falls, and one ``clk``
+input shows +138.2 ps of setup; these were not traced pin by pin either. A
+chip that budgets the top's ports from these views must take the current
+ones; the ports' budgets of the requirements are met by sign-off in every
+release.
 
 6 Power
 =======
@@ -439,10 +448,10 @@ draw about 30 mW.
 ============================  ========  ==========  ======================  =====
 Level                         Revision  Power       Current, VDD and VSS    Run
 ============================  ========  ==========  ======================  =====
-``uft_group``                 base      59.98 mW    86 mA                   R25
-``uft_group``                 ECO       59.99 mW    86 mA                   R25
-``uft_top`` with four groups  base      270.49 mW   386 mA                  R25
-``uft_top`` with four groups  ECO       270.51 mW   386 mA                  R25
+``uft_group``                 base      59.92 mW    86 mA                   R27
+``uft_group``                 ECO       59.92 mW    86 mA                   R27
+``uft_top`` with four groups  base      270.34 mW   386 mA                  R27
+``uft_top`` with four groups  ECO       270.36 mW   386 mA                  R27
 ============================  ========  ==========  ======================  =====
 
 6.2 IR-drop budget
@@ -455,11 +464,11 @@ two levels add. The shares and the drops are listed in the following table.
 ==========================  =====  ====================================  =====
 Level                       Share  Drop, ``VDD`` and ``VSS``             Run
 ==========================  =====  ====================================  =====
-``uft_group``, base         0.5%   0.416%, 0.398%                        R25
-``uft_group``, ECO          0.5%   0.416%, 0.398%                        R25
-``uft_top``, base           2.0%   1.195%, 1.254%                        R25
-``uft_top``, ECO            2.0%   1.195%, 1.255%                        R25
-Sum, base                   2.5%   1.61% ``VDD``, 1.65% ``VSS``          R25
+``uft_group``, base         0.5%   0.386%, 0.442%                        R27
+``uft_group``, ECO          0.5%   0.389%, 0.443%                        R27
+``uft_top``, base           2.0%   1.254%, 1.255%                        R27
+``uft_top``, ECO            2.0%   1.254%, 1.255%                        R27
+Sum, base                   2.5%   1.64% ``VDD``, 1.70% ``VSS``          R27
 ==========================  =====  ====================================  =====
 
 The top's drop was computed with the chip's bumps as a 16 um pad every 40 um
@@ -490,9 +499,10 @@ The synchronizer stages and the reset synchronizer are not on any chain. The
 chains are stitched in layout, so only the hand-off netlists carry them and
 the RTL does not. Each group's chains hold 1,222, 1,222, 1,222 and 1,223
 registers, so the top's chains 0 to 15 hold the same, and its own chains 16
-to 19 hold 1,105, 1,105, 1,106 and 327. The ECO keeps the group's chains as
+to 19 hold 1,105, 1,106, 1,106 and 327 (1,105, 1,105, 1,106 and 327 before
+release 1.3, whose top has one register more). The ECO keeps the group's chains as
 they are. The scan-shift check passed on all 24 chains of both revisions, the
-group's 4 and the top's 20 (runs R19 and R25).
+group's 4 and the top's 20 (runs R19, R25 and R27).
 
 8 Revisions
 ===========
@@ -511,9 +521,9 @@ returns the static copy queues no refresh and, by section 2.2, sends no learn.
 The layout change is a script on the routed base group. It adds a mask of 18
 cells in front of the select and 11 clones of gates that also feed the engine or
 the scan chains, and sizes the new paths, first on placement estimates and
-then once more on the extracted routes: 210 cells added and 6 moved, 216
-against a limit of 300, with 63 resized and 13 removed (run R25; 95 in
-release 1.1). The group's
+then once more on the extracted routes: 143 cells added and 15 moved, 158
+against a limit of 300, with 110 resized and 12 removed (run R27; 216 in
+release 1.2 and 95 in 1.1). The group's
 macros, pins, pin order, outline, power grid and clock tree stay as they are,
 and the top's layout does not change. The routed ECO group is proven equal to
 the patched RTL, by the sign-off command and by the project's own proof.
@@ -533,14 +543,14 @@ The sign-off verdicts of the revisions are listed in the following table.
 =============  =====================================  =====================================
 Level          Base                                   ECO
 =============  =====================================  =====================================
-``uft_group``  ``SIGNOFF PASS``, setup +68.6 ps,      ``SIGNOFF PASS``, setup +68.6 ps,
-               hold +8.4 ps (run R25)                 hold +8.4 ps (run R25)
-``uft_top``    ``SIGNOFF PASS``, setup +73.5 ps,      ``SIGNOFF PASS``, setup +73.5 ps,
-               hold +15.3 ps (run R25)                hold +15.3 ps (run R25)
+``uft_group``  ``SIGNOFF PASS``, setup +57.4 ps,      ``SIGNOFF PASS``, setup +58.3 ps,
+               hold +8.5 ps (run R27)                 hold +8.2 ps (run R27)
+``uft_top``    ``SIGNOFF PASS``, setup +59.0 ps,      ``SIGNOFF PASS``, setup +59.0 ps,
+               hold +11.7 ps (run R27)                hold +11.7 ps (run R27)
 =============  =====================================  =====================================
 
 Flat timing across both levels, scan shift, the reset check and the targets
-pass in both revisions (run R25).
+pass in both revisions (run R27).
 
 9 Hand-off
 ==========

@@ -709,12 +709,16 @@ delay cells may be used. On the extracted layout each corner is then measured
 alone, as sign-off times it, and the hold cells that are not needed come off.
 In the group this takes every cell whose endpoint keeps 10 ps at SS, TT and
 FF, which leaves sign-off's 5 ps and the 4 to 6 ps by which hold in a block
-reads worse in flat timing. At the top it takes cells only off paths with
-less than 100 ps of setup. The top's routed wires read some ends up to 15 ps
-worse than the global routes did, so a last stage extracts the routed top,
-reads it at SS, TT and FF, and repairs every end under 10 ps of hold with
-delay cells, setup guarded at 50 ps; only the new cells are placed and only
-their nets routed again (run R24).
+reads worse in flat timing. At the top it takes cells only off paths with less
+than 100 ps of setup. The top's routed wires read some ends up to 15 ps worse
+than the global routes did, so a last stage extracts the routed top, reads it
+at SS, TT and FF, and repairs every end under 10 ps of hold with delay cells,
+setup guarded at 50 ps; only the new cells are placed and only their nets
+routed again (run R24). The group runs the same stage, because the trim's
+estimate can miss, and one scan link came out at -1.8 ps at FF without its
+cells (run R26). There each end under 10 ps gets one delay cell before its
+pin, round by round, where setup keeps 30 ps, since the repair command spread
+over a thousand cells for four ends.
 
 The ECO's layout repairs its new paths on placement estimates and once more
 on its extracted routes, with the same cells free and the rest of the base

@@ -63,6 +63,12 @@ R25  ``uft_group``  SIGNOFF PASS           +68.6   0         +8.4   0         0 
 R25  ECO group      SIGNOFF PASS           +68.6   0         +8.4   0         0       15,041
 R25  ``uft_top``    SIGNOFF PASS           +73.5   0         +15.3  0         0       131,268 (j)
 R25  ECO top        SIGNOFF PASS           +73.5   0         +15.3  0         0       131,268 (j)
+R26  ``uft_group``  sign-off fail (o)      +57.4   0         -1.8   0         0       15,008
+R26  ECO group      sign-off fail (o)      +58.3   0         -1.8   0         0       15,019
+R27  ``uft_group``  SIGNOFF PASS           +57.4   0         +8.5   0         0       15,008
+R27  ECO group      SIGNOFF PASS           +58.3   0         +8.2   0         0       15,019
+R27  ``uft_top``    SIGNOFF PASS           +59.0   0         +11.7  0         0       131,312 (j)
+R27  ECO top        SIGNOFF PASS           +59.0   0         +11.7  0         0       131,312 (j)
 ===  =============  =====================  ======  ========  =====  ========  ======  ===========
 
 (a) Not measured at that stage. R07's slack is the own flat timing of both
@@ -98,4 +104,7 @@ checks failed, and onto a net with 142 ps of clock slew; the ECO top also
 missed the ECO group's minimum period by 13.6 ps. R24 holds the trials that
 traced the top's late leaves to the SRAM taps and the trim's long moves, and
 the new hold fix and ECO repair stages on the routed layouts. R25 is the
-closing run of 1.2's commit ``59b2137``.
+closing run of 1.2's commit ``59b2137``. R26 is the first closing run of
+release 1.3, with the repaired RTL; (o) one scan link of the group missed
+hold at FF, and the run was stopped with the tops' last checks still
+running. R27 is the closing run of 1.3's commit ``19d10e1``.
