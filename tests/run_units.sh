@@ -70,7 +70,7 @@ for unit in "${units[@]}"; do
       sources+=("$rtl/$file")
     fi
   done
-  verilator --binary --timing --assert -j 4 -Wno-fatal --top-module "${name}_tb" \
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Itests --top-module "${name}_tb" \
     --Mdir "$build/$name" -o "${name}_tb" \
     "${sources[@]}" "$build/clock_gate.v" "tests/${name}_tb.sv" > "$build/$name.build.log" 2>&1 \
     || { tail -20 "$build/$name.build.log"; echo "UNIT FAIL $name does not build"; exit 1; }
